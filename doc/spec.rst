@@ -1,0 +1,668 @@
+loggia-rpe specification
+========================
+
+loggia-rpe is the laser rail profile engine of a track-inspection camera. It
+takes the laser stripe from the sensor readout block one column per cycle, fits
+the sub-pixel peak of each column, maps it through the lens and laser-plane
+calibration to a point in millimetres, and stores the profile. It then
+registers the profile against the design rail profile and reports the pose,
+the head wear and the gauge-face loss in eight 64-bit words. The engine runs at
+143 MHz (7.0 ns) in IHP SG13G2 and holds ten 256x64 single-port SRAMs.
+
+Ports, packets and registers are tabled in the interface description. This
+page gives the function, every number format, the cycle budget, the clocking
+and the floorplan.
+
+Levels and clocks
+-----------------
+
+======== ========= ================== =================================================================
+Level    Module    Instances          Contents
+======== ========= ================== =================================================================
+top      rpe_top   top                stripe input, fit, calibration, point buffers, anchoring,
+                                      sequencer, solver, results, ring node, eight SRAMs
+lane     rpe_lane  u_lane0, u_lane1   one registration lane with its design-profile SRAM
+======== ========= ================== =================================================================
+
+The parameter LANES of rpe_top is 2. LANES = 1 builds a derivative in which
+lane 0 reads both point banks in turn. It takes 4,096 cycles per profile and
+misses the latency target, so it is not the design that is signed off.
+
+========== ========= ========================== ==========
+Clock      Port      func                       shift
+========== ========= ========================== ==========
+clk        clk       7.0 ns                     40 ns
+ring_clk   ring_clk  40 ns, asynchronous to clk 40 ns
+========== ========= ========================== ==========
+
+In the shift mode test_mode and scan_en are 1 and both clocks run at 25 MHz.
+The setup uncertainty is 210 ps and the hold uncertainty 50 ps in both modes.
+
+Number formats
+--------------
+
+All arithmetic is on two's complement integers. ``a >> s`` is an arithmetic
+shift right, which rounds toward minus infinity. ``rnd(a, s)`` is
+``(a + 2^(s-1)) >> s``. ``sat(a, n)`` clamps ``a`` to the signed n-bit range,
+``clamp(a, lo, hi)`` to the closed range. ``L(a)`` is the bit length of a
+non-negative integer (``L(0) = 0``, ``L(1) = 1``, ``L(255) = 8``).
+
+============================ ========== =========== ====================================
+Quantity                     Width      Unit        Range
+============================ ========== =========== ====================================
+column u, coarse row         10         pixel       0 to 1023
+fitted row v                 16         1/64 pixel  0 to 65472
+node y, node z               20 signed  1/2048 mm   plus or minus 256 mm
+point y, point z             15 signed  1/128 mm    plus or minus 128 mm
+pose ty, tz                  20 signed  1/512 mm    plus or minus 1,024 mm
+pose angle theta             16 signed  2^-16 rad   plus or minus 0.25 rad
+cosine, sine                 16 signed  Q2.14       1.0 is 16384
+table normal ny, nz          16 signed  Q2.14       unit vector
+table offset d               24 signed  1/512 mm
+residual r                   16 signed  1/512 mm    saturated
+wear, gauge-face loss        16         1/512 mm    0 to 32767
+============================ ========== =========== ====================================
+
+Accuracy budget
+~~~~~~~~~~~~~~~
+
+The widths follow from the resolution that a rail profile needs. Head wear and
+gauge-face loss are reported to 0.01 mm and the pose to better than 0.005 mm.
+
+* A point is quantized to 1/128 mm (7.8 um), so its rounding error is 2.3 um
+  rms. This is well below the laser line noise, and the profile fits in
+  plus or minus 128 mm, so 15 bits suffice.
+* The calibration nodes carry 4 more fraction bits than the points, so the
+  two bilinear weights (11 bits each) lose nothing visible at the point.
+* The pose, the residual and the wear are kept at 1/512 mm (2 um). The angle
+  step of 2^-16 rad moves a point 128 mm away by 2 um.
+* Normals in Q2.14 have an error of 6e-5, which is 7.8 um at 128 mm.
+* The normal matrix only sets the step size of each iteration, so it is
+  accumulated from the Jacobian rounded to 8 fewer bits (about 10 bits each).
+  The right-hand side sets the converged pose, so it keeps full precision, and
+  its sums are exact.
+* Robust weights are 1, 1/2, 1/4 or 0, applied as shifts.
+
+Stripe input
+------------
+
+stripe_in holds a two-entry skid buffer at the west edge. stripe_ready comes
+from a flip-flop, and the first register of the skid buffer captures the stripe
+inputs, so the readout block's 65% of the period ends at flip-flops.
+
+Every accepted column gets a column number u. A column with stripe_sop starts a
+profile at u = 0. The next columns take u = 1, 2 and so on, and the column with
+u = 1023 ends the profile.
+
+* Early marker (short profile). If stripe_sop arrives while a profile has
+  fewer than 1,024 columns, stripe_in first inserts the missing columns as
+  filler columns and only then starts the new profile. A filler column has
+  quality reject and fitted row 0. stripe_ready is 0 while fillers are
+  inserted. The short profile gets the flag SHORT.
+* Extra columns (long profile). Columns that arrive after u = 1023 and before
+  the next stripe_sop are dropped, and the next profile gets the flag LONG.
+  Columns that arrive before the first stripe_sop after reset or after
+  enabling are dropped without a flag.
+* Disabled. While the engine is disabled, stripe_ready stays 1 and every
+  column is dropped without a flag.
+* No free point buffer. A column with stripe_sop waits in the skid buffer until
+  the next point buffer is free.
+
+Peak fit
+--------
+
+The fit finds the vertex of the parabola through the logarithms of the three
+intensities. The log2 of an intensity is taken by a linear mantissa
+approximation with 9 fraction bits (error up to 0.086):
+
+::
+
+    I' = max(I, 1)
+    e  = L(I') - 1                              (0 to 9)
+    lg(I) = 512 * e + ((I' << (9 - e)) & 511)   (0 to 5119)
+
+    N = lg(im) - lg(ip)                         (14 bits signed)
+    D = lg(im) - 2 * lg(i0) + lg(ip)            (15 bits signed)
+
+The vertex offset is N / (2 D) pixels. It is computed in 1/64 pixel by an
+unsigned pipelined divider:
+
+::
+
+    q   = min((32 * |N|) div |D|, 32)            (0 to 32; q = 0 when D = 0)
+    off = -q if N > 0 else q                     (D is negative here)
+    v   = clamp(64 * row + off, 0, 65472)
+
+A column whose denominator is not negative (D >= 0) is rejected. Its offset is
+0 and v = 64 * row.
+
+================ ===== ====================================================
+Quality          Code  Condition, first that applies
+================ ===== ====================================================
+reject           3     D >= 0, or a filler column
+saturated        2     im, i0 or ip equals 1023
+weak             1     i0 below 64
+good             0     otherwise
+================ ===== ====================================================
+
+Calibration
+-----------
+
+The calibration maps the column and the fitted row to a point (y, z) in the
+laser plane, by bilinear interpolation over a grid of 32 x 32 nodes.
+
+Grid
+~~~~
+
+Nodes lie every 33 pixels on both axes, at 0, 33, up to 1023. Both axes are
+handled in 1/64 pixel (x = 64 u for the column, x = v for the row). On each
+axis:
+
+::
+
+    k = min(x div 2112, 30)         cell index, 0 to 30
+    f = x - 2112 * k                fraction numerator, 0 to 2112
+    w = (f * 63551) >> 16           weight, 0 to 2048 (2048 is exactly 1)
+
+The column gives (i, wu) and the row gives (j, wv). Column 1023 and row 1023
+fall in cell 30 with weight 2048, so no node outside the grid is ever read.
+
+Banks
+~~~~~
+
+Node (i, j) is stored in calibration bank ``2 * (j mod 2) + (i mod 2)`` at
+address ``16 * (j div 2) + (i div 2)``. The four nodes of a cell therefore come
+from four different banks, and all four banks are read in the cycle after the
+column's indices are known. Each read word is captured by flip-flops placed at
+the SRAM pins.
+
+============ ==============================================================
+Node bits    Content
+============ ==============================================================
+19:0         node y, signed, 1/2048 mm
+39:20        node z, signed, 1/2048 mm
+62:40        0
+63           unusable-node mark (read only by revision B)
+============ ==============================================================
+
+Interpolation
+~~~~~~~~~~~~~
+
+Each row of the cell is first interpolated along the column axis, in the bank
+pair that holds it (banks 0 and 1 hold even j, banks 2 and 3 odd j). The two
+results are then interpolated along the row axis. Each of y and z is computed
+as:
+
+::
+
+    a(r) = (N(i, r) << 11) + (N(i + 1, r) - N(i, r)) * wu      for r = j, j + 1
+    R(r) = rnd(a(r), 11)
+    p    = (R(j) << 11) + (R(j + 1) - R(j)) * wv
+    point = sat(rnd(p, 15), 15)                                 (1/128 mm)
+
+The quality passes through the calibration unchanged in revision A. In
+revision B a point whose four node words include one with bit 63 set becomes
+reject, and the sticky status bit MARK (bit 6 of the clk status word) sets.
+
+Point buffers
+-------------
+
+Two point buffers hold two profiles. While one fills, the other is registered.
+Each buffer is two SRAMs: bank 0 holds the even columns and bank 1 the odd
+columns. Column u is stored in bank ``u mod 2`` at address ``u div 4``, in the
+lower half of the word when ``(u div 2) mod 2`` is 0 and in the upper half
+otherwise. Each bank therefore takes one half-word write every second cycle,
+with the bit mask selecting the half.
+
+================ ==============================
+Point bits       Content
+================ ==============================
+14:0             y, signed, 1/128 mm
+29:15            z, signed, 1/128 mm
+31:30            quality code
+================ ==============================
+
+Profiles use the buffers alternately, starting with buffer 0 after reset. A
+buffer is free again once the last pass of its registration has read its last
+point, or once the profile that was filling it is discarded.
+
+Anchoring
+---------
+
+Anchoring finds two windows of 128 columns each while the profile fills. The
+top column c_top is the column of the largest z among the points that are not
+reject, the lowest such column on a tie. If every point is reject, c_top is 512
+and the profile gets the flag ANCHOR_NONE.
+
+::
+
+    field_start = clamp(c_top - 192, 0, 896)      field-side window
+    gauge_start = clamp(c_top + 64,  0, 896)      gauge-corner window
+
+The windows are the columns field_start to field_start + 127 and gauge_start
+to gauge_start + 127. The gauge side is toward higher columns. Near the image
+edges the two windows can overlap, and a column in both is then used twice.
+Each window holds 64 even and 64 odd columns, so each lane sees 128 window
+points in a pass.
+
+Registration
+------------
+
+Registration finds the pose (ty, tz, theta) that moves the measured points onto
+the design profile. It runs Gauss-Newton iterations on the window points, each
+a pass through both lanes followed by a solve, and then a last pass over all
+1,024 points that measures head wear and gauge-face loss.
+
+Lane 0 takes the even columns and lane 1 the odd columns, so each lane reads
+one bank of the point buffer. In a window pass the top sends the field window's
+points first and then the gauge window's, each in increasing column order, to
+both lanes in the same cycles. In the last pass it sends all points in
+increasing column order.
+
+Pose
+~~~~
+
+Each registration starts from ty = tz = theta = 0, cosine 16384 and sine 0.
+After each solve the pose is updated and its cosine and sine recomputed:
+
+::
+
+    ty    = sat(ty + x1, 20)
+    tz    = sat(tz + x2, 20)
+    theta = clamp(theta + x3, -16384, 16384)
+
+    t2 = (theta * theta) >> 16
+    t3 = (t2 * theta) >> 16
+    t4 = (t2 * t2) >> 16
+    sin = rnd(theta - ((t3 * 10923) >> 16), 2)
+    cos = rnd(65536 - (t2 >> 1) + ((t4 * 2731) >> 16), 2)
+
+Lane computation
+~~~~~~~~~~~~~~~~
+
+For each point (y, z, q, column) the lane computes:
+
+::
+
+    yr = rnd(cos * y - sin * z, 12)               rotated point, 1/512 mm
+    zr = rnd(sin * y + cos * z, 12)
+    yp = yr + ty
+    zp = zr + tz
+
+    kraw = (yp + 32768) >> 8                      table index, 0.5 mm steps from -64 mm
+    k    = clamp(kraw, 0, 255)
+
+    ny, nz, d, region = table[k]
+    r  = sat(rnd(ny * yp + nz * zp, 14) - d, 16)  residual along the normal
+    g1 = ny
+    g2 = nz
+    g3 = sat(rnd(nz * yr - ny * zr, 16), 18)      derivative by the angle
+
+================ ==========================================================
+Table word bits  Content
+================ ==========================================================
+15:0             ny, signed Q2.14
+31:16            nz, signed Q2.14
+55:32            d, signed, 1/512 mm
+57:56            region: 0 other, 1 head, 2 gauge face, 3 no design surface
+63:58            0
+================ ==========================================================
+
+A point takes part (is an inlier) when q is not reject, region is not 3 and
+its absolute residual ``a = |r|`` is below 4T, where T is the robust threshold.
+Its weight shift is 0 for a < T, 1 for a < 2T and 2 otherwise. For each inlier:
+
+::
+
+    h(g) = g >> 8
+    A(m, n) += (h(gm) * h(gn)) >> shift     for (m, n) in 11, 12, 13, 22, 23, 33
+    b(m)    += (gm * r) >> shift            for m in 1, 2, 3
+    inliers += 1
+    abs_sum  = min(abs_sum + a, 2^32 - 1)
+
+For every point whose q is not reject, kraw outside 0 to 255 sets the flag
+CLAMP, and the loss ``min(-r, 32767)`` is compared with the running maximum of
+its region. In region 1 a loss larger than wear_head replaces wear_head and
+wear_head_col, and in region 2 likewise for the gauge face. Both maxima start at
+0 with column 0 at pass_start, so only a positive loss is recorded and a tie
+keeps the lower column.
+
+At the end of a pass the lane sends ten words of 48 bits, each signed and
+sign-extended:
+
+====== =================================================================
+Word   Content
+====== =================================================================
+0 to 5 A11, A12, A13, A22, A23, A33
+6 to 8 b1, b2, b3
+9      bits 10:0 inliers, bits 42:11 abs_sum, bit 43 CLAMP, others 0
+====== =================================================================
+
+The top adds the words of both lanes. For the wear of the profile it takes the
+larger maximum of the two lanes, and on equal maxima the lower column.
+
+Solve
+~~~~~
+
+The solver finds the step x from ``A x = -b`` by the adjugate of A with one
+reciprocal. A is symmetric and is first brought to 16 bits, and b to 24 bits:
+
+::
+
+    sA = max(0, L(max(A11, A22, A33)) - 15)
+    a(m, n) = sat(A(m, n) >> sA, 16)
+    sb = max(0, L(max(|b1|, |b2|, |b3|)) - 23)
+    c(m) = b(m) >> sb
+
+    C11 = a22*a33 - a23*a23      C12 = a13*a23 - a12*a33      C13 = a12*a23 - a13*a22
+    C22 = a11*a33 - a13*a13      C23 = a12*a13 - a11*a23      C33 = a11*a22 - a12*a12
+    det = a11*C11 + a12*C12 + a13*C13
+    tr  = a11 + a22 + a33
+
+The system is near-singular when ``tr = 0`` or ``det <= (tr^3) >> 10``. The
+pose then stays as it was, the profile gets the flag SINGULAR, and the
+registration goes on to the last pass. Otherwise:
+
+::
+
+    n1 = C11*c1 + C12*c2 + C13*c3
+    n2 = C12*c1 + C22*c2 + C23*c3
+    n3 = C13*c1 + C23*c2 + C33*c3
+
+    e     = L(det) - 16
+    dm    = det >> e  when e >= 0,  det << -e  otherwise      (2^15 to 2^16 - 1)
+    recip = 2^31 div dm                                       (2^15 + 1 to 2^16)
+
+    for m in 1, 2, 3:
+        s(m)  = max(0, L(|n(m)|) - 23)
+        p(m)  = (n(m) >> s(m)) * recip
+        k(m)  = 33 + e + sA - sb - s(m)
+        x(m)  = -(p(m) >> k(m))  when k(m) >= 0,  -(p(m) << -k(m)) otherwise
+
+    x1 = sat(x1, 18)     x2 = sat(x2, 18)     x3 = sat(x3, 16)
+
+x1 and x2 are in 1/512 mm and x3 in 2^-16 rad. The scale follows from the
+units: h(g) drops 8 bits of each Jacobian entry in Q2.14 and g3 already
+carries the 2^-16 rad step, so ``x = -A^-1 b / 4`` before normalization.
+
+Iterations
+~~~~~~~~~~
+
+::
+
+    iterations = 0
+    repeat up to max_iter times:
+        window pass, sum of both lanes, solve
+        if near-singular: flag SINGULAR, stop
+        update the pose; iterations += 1; last step = x
+        if |x1| < conv and |x2| < conv and |x3| < conv: flag CONVERGED, stop
+    last pass over all points with the final pose
+
+max_iter and conv come from the control registers ITER and CONV, and T from
+ROBUST. An ITER value of 0 counts as 1 and values above 6 count as 6. A conv
+of 0 never converges, so every registration runs max_iter iterations. The
+sequencer copies the three values from the clk shadow registers when it starts
+a registration.
+
+Results
+-------
+
+Each profile gives eight 64-bit words, sent in order with res_last on word 7.
+Bits not listed are 0.
+
+====== ========== ============================================================
+Word   Bits       Content
+====== ========== ============================================================
+0      63:48      sequence number, counting profiles registered since rst_n
+0      47:32      profile flags
+0      25:16      c_top
+0      3:0        iterations (0 to 6)
+1      63:32      ty, sign-extended
+1      31:0       tz, sign-extended
+2      63:48      theta
+2      47:32      cosine
+2      31:16      sine
+2      10:0       inliers of the last window pass, both lanes
+3      63:48      head wear, 1/512 mm
+3      41:32      head wear column
+3      31:16      gauge-face loss, 1/512 mm
+3      9:0        gauge-face loss column
+4      63:32      abs_sum of the last pass, both lanes, saturated at 2^32 - 1
+4      10:0       inliers of the last pass, both lanes
+5      58:48      number of good points in the profile
+5      42:32      number of weak points
+5      26:16      number of saturated points
+5      10:0       number of reject points
+6      57:48      field_start
+6      41:32      gauge_start
+7      47:32      last step x1, sat(x1, 16)
+7      31:16      last step x2, sat(x2, 16)
+7      15:0       last step x3
+====== ========== ============================================================
+
+The last step is 0 when no solve updated the pose.
+
+==== =========== ================================================================
+Bit  Flag        Set when
+==== =========== ================================================================
+0    SHORT       the profile ended with an early marker and was filled up
+1    LONG        columns were dropped between the previous profile and this one
+2    SINGULAR    a solve was near-singular
+3    CONVERGED   the step fell below conv
+4    CLAMP       some point's table index was clamped, in any pass
+5    ANCHOR_NONE no point was usable for anchoring
+==== =========== ================================================================
+
+The clk status word holds the same bits, except CONVERGED, as sticky bits
+that are ORed over profiles until cleared. Its bit 6 is MARK, which only
+revision B sets.
+
+The result unit holds all eight words of a profile in its own registers, so a
+registration can start while res_ready is low. A registration does not finish
+until its words are captured, and it waits while the previous profile's words
+have not all left.
+
+Control, tables and the ring
+----------------------------
+
+The ring node, its registers and the packet format are in the interface
+description. This section gives the rules that join the two clock domains.
+
+The control registers live in the ring domain. The clk logic uses shadow
+copies. A write to CTRL, ITER, CONV or ROBUST sends all four values to the clk
+side through a request and acknowledge handshake, and the clk side keeps them as
+its shadow copies. The enable bit then acts as follows:
+
+* Disable acts at once. A profile that is not complete is discarded and its
+  point buffer freed. A complete profile is still registered and its words
+  sent. The engine is idle once it is disabled, the fit and calibration
+  pipeline has drained, no profile is waiting and no registration runs. The
+  result unit may still hold words.
+* Enable acts only while the table FIFO is empty and no read-back is in
+  progress. The first profile starts at the next stripe_sop.
+* ITER, CONV and ROBUST take effect at the start of the next registration.
+
+Tables are written only while the engine is disabled and idle. Each table word
+travels from the ring to clk through an asynchronous FIFO of four entries,
+which the clk side empties only while the engine is disabled and idle. A table
+write packet is refused while the FIFO is full or closed, while the clk side is
+in reset, or while the synchronized idle flag of the clk side is 0. A refused
+write changes nothing.
+
+Status and read-back data cross to the ring as held words behind a request and
+acknowledge handshake. A read-back of a table is served only while the engine
+is disabled and idle. A read-back of the captured node words or of the clk
+status word is served at any time.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. The ring domain's reset asserts
+asynchronously and is released synchronously. The clk domain's reset is
+sampled by its synchronizer, so it asserts and releases on clock edges. The
+SRAM enables are cleared first, and the logic that feeds the SRAM inputs one
+cycle later, so no SRAM sees a partly reset address or write enable. In
+test_mode both synchronizers are bypassed.
+
+A reset of one domain alone leaves the other domain's state and every SRAM's
+contents intact.
+
+============================= ==========================================================
+Event                         Outcome
+============================= ==========================================================
+rst_n alone                   stripe_ready and res_valid fall within three clk cycles.
+                              Profiles in progress, results not yet sent and the clk
+                              sticky status are lost. The shadow copies take their
+                              reset values (disabled). Once clk leaves reset, the ring
+                              node sends its control registers again, so the engine
+                              resumes with the values that software last wrote.
+ring_rst_n alone              The ring registers take their reset values and flits
+                              that arrive during reset are dropped. The clk shadow
+                              copies are not changed, so the engine keeps running
+                              with its last settings until a control register is
+                              written. STATUS shows the engine's own enable.
+either reset                  The table FIFO is emptied and closed. Words not yet
+                              written to an SRAM are discarded. It reopens once both
+                              domains are out of reset. A pending read-back is
+                              cancelled.
+============================= ==========================================================
+
+Flip-flops that drive SRAM enables and addresses have no asynchronous reset and
+are cleared synchronously, so an enable never changes between clock edges.
+Flip-flops that hold data across a crossing have no reset. The clk logic never
+reads ring-domain registers directly.
+
+Cycle budget
+------------
+
+============================================================== ========
+Step (LANES = 2, worst case)                                   Cycles
+============================================================== ========
+last column to its point written                               39
+anchoring closes the windows                                   4
+six iterations of pose transfer (4), point-buffer read start   1,428
+(3), pass (129), lane drain (16), accumulator transfer (10),
+solve (64), pose update (12)
+last pass over 512 points per lane, with read start, drain     539
+and wear reduction
+eight result words                                             10
+total, against 2,100                                           2,020
+============================================================== ========
+
+The lanes are busy for about 1,980 cycles of each profile, so the engine
+sustains one profile per 2,048 cycles with the stripe offered every cycle. The
+testbench's workload run prints ``FIGURE profile_cycles N``, the longest
+interval between the first columns of consecutive profiles in steady state with
+the stripe offered every cycle, and ``FIGURE result_latency N``, the longest
+interval from a profile's last column to its eighth result word with one profile
+every 2,048 cycles. Both are measured on profiles that need six iterations and
+have 256 window points.
+
+Size
+----
+
+============ ================ =========================================
+Level        Cells (estimate) Notes
+============ ================ =========================================
+rpe_top      14,000           without the lanes
+rpe_lane     9,000            each, two instances
+total        32,000
+============ ================ =========================================
+
+The counts at the first synthesis are recorded in the run table.
+
+Clocking and test
+-----------------
+
+The clock enters at the north edge in the middle of the spine and runs down the
+spine. The SRAM clock pins are clocked about 0.6 ns ahead of the mean register
+arrival at the slow corner (0.27 ns at the fast corner) on a short branch of
+their own. This gives the SRAM read path that time and covers about half of the
+SRAM input hold time (1.05 ns slow, 0.41 ns fast). The rest costs about one
+delay cell on each timed SRAM input. Fanout on clock nets stays at eight or
+less.
+
+Clock gates (sg13g2_slgcp_1 behind rpe_clock_gate) stop the fit, the
+calibration pipeline, the lanes and the solver when they are idle. Their test
+enable is scan_en. Status registers stay on free-running clock leaves.
+
+There are eight scan chains at the top. Chains 0 to 6 hold clk flops, and each
+lane contributes two chains that are stitched into them. Chain 7 holds the
+ring_clk flops, so no chain mixes clocks. Scan flops replace plain flops after
+the floorplan, and chains are stitched by location after global placement.
+
+Floorplan
+---------
+
+The die is a rectangle 1.25 times as wide as it is high. The SRAMs are
+784.48 um wide and 118.78 um high with all pins on one long edge, and only
+Metal5, which runs east-west, crosses them. North-south wiring therefore
+passes only through the gaps between macros, so the macros form two columns
+with a vertical spine between them.
+
+================== ===============================================================
+Region             Place (core 1,975 x 1,580 um, first estimate)
+================== ===============================================================
+west strip         x 0 to 190: stripe_in at the west edge, fit and divider
+west macro column  x 190 to 990, macros with a halo of at least 8 um
+spine              x 990 to 1,175: clock trunk, north-south buses, final
+                   interpolation, clk status register, sequencer and solver,
+                   ring node at the north edge
+east macro column  x 1,175 to 1,975, macros flush with the east edge
+================== ===============================================================
+
+====== ============== ================== ================== ==========
+Row    y (um)         West column        East column        Pins face
+====== ============== ================== ================== ==========
+R1     0 to 119       u_cal_bank1 (MX)   u_cal_bank3 (R180) north
+CAL    119 to 300     capture, x-interp  capture, x-interp
+R2     300 to 419     u_cal_bank0 (R0)   u_cal_bank2 (MY)   south
+R3     431 to 550     u_pbuf0_bank0 (MX) u_pbuf0_bank1      north
+                                         (R180)
+PB     550 to 731     point-buffer write point-buffer
+                      and read, anchor   write and read,
+                                         result at east end
+R4     731 to 850     u_pbuf1_bank0 (R0) u_pbuf1_bank1 (MY) south
+lanes  862 to 1,580   u_lane0            u_lane1 (mirrored
+                                         about y)
+====== ============== ================== ================== ==========
+
+The east column is mirrored about y, so the bit 63 and high data pins of every
+macro lie next to the spine. Each lane keeps its table along its north edge
+with the pins facing its logic, and its own pins on the edge that faces the
+spine. The stripe pins lie on the west edge at the height of the CAL and PB
+channels, the result pins on the east edge at the PB channel, and the ring,
+clock, reset, test and scan pins on the north edge at the spine.
+
+The outline is set at RTL freeze from 52% utilization (standard cells of both
+levels and the SRAMs over the core) and then stays fixed. The lane band's
+height follows from the lane's measured area.
+
+Power grid
+----------
+
+The grid has Metal1 rails, Metal5 straps, TopMetal1 straps (north-south) and
+TopMetal2 straps (east-west). Over each SRAM, Metal5 straps cross the macro's
+Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Over the channels, Metal5 straps are
+sparse, because Metal5 is the only layer that carries signals over the macros.
+A lane has its grid up to TopMetal1 with its supply pins there, and the top
+connects to it from TopMetal2. The static drop limit of 3% per rail is shared,
+2% at the top and 1% in each lane.
+
+Revision B
+----------
+
+Revision B is made as an ECO on the frozen revision A database. It changes the
+stage after the calibration bank reads: the four captured bit 63 flops are
+ORed, the quality register after the capture takes reject when the OR is 1,
+and the MARK bit of the clk status word sets. Revision A already has what the
+ECO needs.
+
+* The captured bit 63 of each bank drives a live flop, because the ring can
+  read the last captured node words back.
+* The quality code passes through a register in the stage after the capture.
+* The clk status register sits in the spine beside the CAL channel on a
+  free-running clock leaf, with its reserved MARK bit reading 0, its clear
+  strobe and its read-back multiplexer.
+* The CAL channel keeps free room for at least 150 cells near the ECO site,
+  clock leaves there keep two free sinks, and a scan chain passes within 50 um.
