@@ -67,7 +67,8 @@ Accuracy budget
 ~~~~~~~~~~~~~~~
 
 The widths follow from the resolution that a rail profile needs. Head wear and
-gauge-face loss are reported to 0.01 mm and the pose to better than 0.005 mm.
+gauge-face loss are reported to 0.01 mm and the pose to better than 0.005 mm
+rms.
 
 * A point is quantized to 1/128 mm (7.8 um), so its rounding error is 2.3 um
   rms. This is well below the laser line noise, and the profile fits in
@@ -79,9 +80,17 @@ gauge-face loss are reported to 0.01 mm and the pose to better than 0.005 mm.
 * Normals in Q2.14 have an error of 6e-5, which is 7.8 um at 128 mm.
 * The normal matrix only sets the step size of each iteration, so it is
   accumulated from the Jacobian rounded to 8 fewer bits (about 10 bits each).
+  The rounding is to nearest, because truncation biases the small angle
+  column and then the angle step.
   The right-hand side sets the converged pose, so it keeps full precision, and
   its sums are exact.
 * Robust weights are 1, 1/2, 1/4 or 0, applied as shifts.
+
+The reference model was run on 20 synthetic rail profiles of each kind with
+starting offsets up to 0.8 mm and 0.008 rad (``python3 tests/gen_cases.py
+--accuracy 20``). The pose error was at most 0.0025 mm rms in ty and tz and
+3.0 x 2^-16 rad rms in theta, and the measured wear was within 0.012 mm of the
+injected depth.
 
 Stripe input
 ------------
@@ -309,12 +318,13 @@ Table word bits  Content
 ================ ==========================================================
 
 A point takes part (is an inlier) when q is not reject, region is not 3 and
-its absolute residual ``a = |r|`` is below 4T, where T is the robust threshold.
+its absolute residual ``a = |r|`` is below 4T, where T is the threshold of the
+pass.
 Its weight shift is 0 for a < T, 1 for a < 2T and 2 otherwise. For each inlier:
 
 ::
 
-    h(g) = g >> 8
+    h(g) = rnd(g, 8)
     A(m, n) += (h(gm) * h(gn)) >> shift     for (m, n) in 11, 12, 13, 22, 23, 33
     b(m)    += (gm * r) >> shift            for m in 1, 2, 3
     inliers += 1
@@ -359,7 +369,7 @@ reciprocal. A is symmetric and is first brought to 16 bits, and b to 24 bits:
     det = a11*C11 + a12*C12 + a13*C13
     tr  = a11 + a22 + a33
 
-The system is near-singular when ``tr = 0`` or ``det <= (tr^3) >> 10``. The
+The system is near-singular when ``tr = 0`` or ``det <= (tr^3) >> 16``. The
 pose then stays as it was, the profile gets the flag SINGULAR, and the
 registration goes on to the last pass. Otherwise:
 
@@ -398,8 +408,11 @@ Iterations
         if |x1| < conv and |x2| < conv and |x3| < conv: flag CONVERGED, stop
     last pass over all points with the final pose
 
-max_iter and conv come from the control registers ITER and CONV, and T from
-ROBUST. An ITER value of 0 counts as 1 and values above 6 count as 6. A conv
+max_iter and conv come from the control registers ITER and CONV. The robust
+threshold shrinks from pass to pass, so the first pass captures a pose that is
+far off and later passes shed worn metal and outliers. Pass p (0 for the first
+window pass, and one more than the last window pass for the last pass) uses
+``T = ROBUST >> min(p, 3)``. An ITER value of 0 counts as 1 and values above 6 count as 6. A conv
 of 0 never converges, so every registration runs max_iter iterations. The
 sequencer copies the three values from the clk shadow registers when it starts
 a registration.
