@@ -1,0 +1,538 @@
+// Normal equation solver and pose update
+
+module rpe_solve (
+  input  wire               clk,
+  input  wire               rst_n,
+  input  wire               scan_en,
+  input  wire               start,
+  input  wire signed [28:0] a11,
+  input  wire signed [28:0] a12,
+  input  wire signed [28:0] a13,
+  input  wire signed [28:0] a22,
+  input  wire signed [28:0] a23,
+  input  wire signed [28:0] a33,
+  input  wire signed [44:0] b1,
+  input  wire signed [44:0] b2,
+  input  wire signed [44:0] b3,
+  input  wire signed [19:0] ty_in,
+  input  wire signed [19:0] tz_in,
+  input  wire signed [15:0] theta_in,
+  output reg                done,
+  output reg                singular,
+  output reg  signed [17:0] step_x1,
+  output reg  signed [17:0] step_x2,
+  output reg  signed [15:0] step_x3,
+  output reg  signed [19:0] ty,
+  output reg  signed [19:0] tz,
+  output reg  signed [15:0] theta,
+  output reg  signed [15:0] cos_out,
+  output reg  signed [15:0] sin_out
+);
+
+  localparam [5:0] DETERMINANT_STEP = 6'd17;
+  localparam [5:0] LAST_STEP = 6'd43;
+
+  // Multiplicand sources
+  localparam [2:0] X_SCALED = 3'd0;
+  localparam [2:0] X_COFACTOR = 3'd1;
+  localparam [2:0] X_TRACE = 3'd2;
+  localparam [2:0] X_TRACE_SQUARE = 3'd3;
+  localparam [2:0] X_RECIPROCAL = 3'd4;
+  localparam [2:0] X_THETA = 3'd5;
+  localparam [2:0] X_PRODUCT = 3'd6;
+
+  // Multiplier sources
+  localparam [2:0] Y_SCALED = 3'd0;
+  localparam [2:0] Y_ONE = 3'd1;
+  localparam [2:0] Y_TRACE = 3'd2;
+  localparam [2:0] Y_NUMERATOR = 3'd3;
+  localparam [2:0] Y_THETA = 3'd4;
+  localparam [2:0] Y_PRODUCT = 3'd5;
+  localparam [2:0] Y_COSINE_FACTOR = 3'd6;
+  localparam [2:0] Y_SINE_FACTOR = 3'd7;
+
+  // Matrix and right-hand side entries
+  localparam [3:0] E11 = 4'd0;
+  localparam [3:0] E12 = 4'd1;
+  localparam [3:0] E13 = 4'd2;
+  localparam [3:0] E22 = 4'd3;
+  localparam [3:0] E23 = 4'd4;
+  localparam [3:0] E33 = 4'd5;
+  localparam [3:0] EB1 = 4'd6;
+  localparam [3:0] EB2 = 4'd7;
+  localparam [3:0] EB3 = 4'd8;
+
+  // Product flags: negate, first of a sum, issue
+  localparam [2:0] ADD_FIRST = 3'b011;
+  localparam [2:0] ADD = 3'b001;
+  localparam [2:0] SUBTRACT = 3'b101;
+
+  reg        busy;
+  reg  [5:0] step;
+  reg  [5:0] step_next;
+  reg  [1:0] measure_select;
+  reg        determinant_step;
+  reg        scale_step;
+  wire       launch;
+  wire       gated_clk;
+  wire       singular_test;
+
+  assign launch = start & ~busy;
+
+  // Step through the schedule
+  always @(*) begin
+    if (launch) begin
+      step_next = 6'd1;
+    end else if (busy & (step != LAST_STEP)) begin
+      step_next = step + 6'd1;
+    end else begin
+      step_next = 6'd0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      step <= 6'd0;
+      done <= 1'b0;
+      singular <= 1'b0;
+    end else begin
+      busy <= (step_next != 6'd0);
+      step <= step_next;
+      done <= (step == LAST_STEP);
+      if (determinant_step) begin
+        singular <= singular_test;
+      end
+    end
+  end
+
+  // Clock the datapath only while solving
+  rpe_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (start | busy),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Product schedule
+  // Each sum occupies consecutive issue slots, because the accumulator keeps
+  // one running sum. A result is in the accumulator three steps after its last
+  // product is issued and stays there for exactly one step unless no product
+  // follows. The schedule is decoded a step ahead to keep the decode out of
+  // the operand paths.
+  reg  [16:0] schedule;
+  reg  [16:0] schedule_next;
+  wire [2:0]  x_source;
+  wire [3:0]  x_entry;
+  wire [2:0]  y_source;
+  wire [3:0]  y_entry;
+  wire        issue_negate;
+  wire        issue_first;
+  wire        issue;
+
+  always @(*) begin
+    case (step_next)
+      6'd1:    schedule_next = {X_SCALED, E11, Y_ONE, E11, ADD_FIRST};
+      6'd2:    schedule_next = {X_SCALED, E22, Y_ONE, E11, ADD};
+      6'd3:    schedule_next = {X_SCALED, E33, Y_ONE, E11, ADD};
+      6'd4:    schedule_next = {X_SCALED, E22, Y_SCALED, E33, ADD_FIRST};
+      6'd5:    schedule_next = {X_SCALED, E23, Y_SCALED, E23, SUBTRACT};
+      6'd6:    schedule_next = {X_SCALED, E13, Y_SCALED, E23, ADD_FIRST};
+      6'd7:    schedule_next = {X_SCALED, E12, Y_SCALED, E33, SUBTRACT};
+      6'd8:    schedule_next = {X_SCALED, E12, Y_SCALED, E23, ADD_FIRST};
+      6'd9:    schedule_next = {X_SCALED, E13, Y_SCALED, E22, SUBTRACT};
+      6'd10:   schedule_next = {X_TRACE, E11, Y_TRACE, E11, ADD_FIRST};
+      6'd11:   schedule_next = {X_COFACTOR, E11, Y_SCALED, E11, ADD_FIRST};
+      6'd12:   schedule_next = {X_COFACTOR, E12, Y_SCALED, E12, ADD};
+      6'd13:   schedule_next = {X_COFACTOR, E13, Y_SCALED, E13, ADD};
+      6'd14:   schedule_next = {X_TRACE_SQUARE, E11, Y_TRACE, E11, ADD_FIRST};
+      6'd15:   schedule_next = {X_SCALED, E12, Y_SCALED, E13, ADD_FIRST};
+      6'd16:   schedule_next = {X_SCALED, E11, Y_SCALED, E23, SUBTRACT};
+      6'd17:   schedule_next = {X_SCALED, E11, Y_SCALED, E22, ADD_FIRST};
+      6'd18:   schedule_next = {X_SCALED, E12, Y_SCALED, E12, SUBTRACT};
+      6'd19:   schedule_next = {X_SCALED, E11, Y_SCALED, E33, ADD_FIRST};
+      6'd20:   schedule_next = {X_SCALED, E13, Y_SCALED, E13, SUBTRACT};
+      6'd21:   schedule_next = {X_COFACTOR, E13, Y_SCALED, EB1, ADD_FIRST};
+      6'd22:   schedule_next = {X_COFACTOR, E23, Y_SCALED, EB2, ADD};
+      6'd23:   schedule_next = {X_COFACTOR, E33, Y_SCALED, EB3, ADD};
+      6'd24:   schedule_next = {X_COFACTOR, E11, Y_SCALED, EB1, ADD_FIRST};
+      6'd25:   schedule_next = {X_COFACTOR, E12, Y_SCALED, EB2, ADD};
+      6'd26:   schedule_next = {X_COFACTOR, E13, Y_SCALED, EB3, ADD};
+      6'd27:   schedule_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
+      6'd28:   schedule_next = {X_COFACTOR, E12, Y_SCALED, EB1, ADD_FIRST};
+      6'd29:   schedule_next = {X_COFACTOR, E22, Y_SCALED, EB2, ADD};
+      6'd30:   schedule_next = {X_COFACTOR, E23, Y_SCALED, EB3, ADD};
+      6'd31:   schedule_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
+      6'd33:   schedule_next = {X_THETA, E11, Y_THETA, E11, ADD_FIRST};
+      6'd35:   schedule_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
+      6'd36:   schedule_next = {X_PRODUCT, E11, Y_PRODUCT, E11, ADD_FIRST};
+      6'd37:   schedule_next = {X_THETA, E11, Y_PRODUCT, E11, ADD_FIRST};
+      6'd39:   schedule_next = {X_PRODUCT, E11, Y_COSINE_FACTOR, E11, ADD_FIRST};
+      6'd40:   schedule_next = {X_PRODUCT, E11, Y_SINE_FACTOR, E11, ADD_FIRST};
+      default: schedule_next = 17'd0;
+    endcase
+  end
+
+  // Decode the wide selects a step ahead
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      schedule <= 17'd0;
+      measure_select <= 2'd0;
+      determinant_step <= 1'b0;
+      scale_step <= 1'b0;
+    end else begin
+      schedule <= schedule_next;
+      measure_select <= (step_next < 6'd4) ? step_next[1:0] : 2'd0;
+      determinant_step <= (step_next == DETERMINANT_STEP);
+      scale_step <= (step_next == 6'd30) | (step_next == 6'd34) | (step_next == 6'd38);
+    end
+  end
+
+  assign {x_source, x_entry, y_source, y_entry, issue_negate, issue_first, issue} = schedule;
+
+  // Find the shift of A
+  reg [3:0] shift_a;
+
+  wire [28:0] diagonal_bits;
+  wire [5:0]  diagonal_length;
+
+  // A negative diagonal entry counts as 0
+  assign diagonal_bits = (a11[28] ? 29'd0 : a11) | (a22[28] ? 29'd0 : a22) | (a33[28] ? 29'd0 : a33);
+
+  rpe_solve_bit_length #(
+    .WIDTH  (30),
+    .LEVELS (5)
+  ) u_diagonal_length (
+    .value  ({1'b0, diagonal_bits}),
+    .length (diagonal_length)
+  );
+
+  always @(posedge gated_clk) begin
+    if (launch) begin
+      shift_a <= (diagonal_length > 6'd15) ? diagonal_length[3:0] - 4'd15 : 4'd0;
+    end
+  end
+
+  // Scale the multiplicand entry of A
+  reg  signed [28:0] x_matrix;
+  wire signed [28:0] x_shifted;
+  wire signed [15:0] x_scaled;
+
+  always @(*) begin
+    case (x_entry)
+      E11:     x_matrix = a11;
+      E12:     x_matrix = a12;
+      E13:     x_matrix = a13;
+      E22:     x_matrix = a22;
+      E23:     x_matrix = a23;
+      default: x_matrix = a33;
+    endcase
+  end
+
+  assign x_shifted = x_matrix >>> shift_a;
+  assign x_scaled = (x_shifted[28:15] == {14{x_shifted[15]}}) ? x_shifted[15:0] : {x_shifted[28], {15{~x_shifted[28]}}};
+
+  // Scale the multiplier entry of A or b
+  reg  signed [44:0] y_input;
+  reg         [5:0]  rhs_length;
+  wire        [4:0]  shift_b;
+  wire               y_from_matrix;
+  wire signed [44:0] y_shifted;
+  wire signed [23:0] y_scaled;
+
+  always @(*) begin
+    case (y_entry)
+      E11:     y_input = {{16{a11[28]}}, a11};
+      E12:     y_input = {{16{a12[28]}}, a12};
+      E13:     y_input = {{16{a13[28]}}, a13};
+      E22:     y_input = {{16{a22[28]}}, a22};
+      E23:     y_input = {{16{a23[28]}}, a23};
+      E33:     y_input = {{16{a33[28]}}, a33};
+      EB1:     y_input = b1;
+      EB2:     y_input = b2;
+      default: y_input = b3;
+    endcase
+  end
+
+  assign shift_b = (rhs_length > 6'd23) ? rhs_length[4:0] - 5'd23 : 5'd0;
+  assign y_from_matrix = (y_entry < EB1);
+  assign y_shifted = y_input >>> (y_from_matrix ? {1'b0, shift_a} : shift_b);
+  assign y_scaled = !y_from_matrix ? y_shifted[23:0] :
+                    (y_shifted[44:15] == {30{y_shifted[15]}}) ? {{8{y_shifted[15]}}, y_shifted[15:0]} :
+                    {{9{y_shifted[44]}}, {15{~y_shifted[44]}}};
+
+  // Stored sums
+  reg signed [31:0] cofactor11;
+  reg signed [31:0] cofactor12;
+  reg signed [31:0] cofactor13;
+  reg signed [31:0] cofactor22;
+  reg signed [31:0] cofactor23;
+  reg signed [31:0] cofactor33;
+  reg signed [17:0] trace;
+  reg signed [34:0] trace_square;
+  reg        [13:0] theta_square_half;
+
+  wire signed [58:0] accumulator;
+  wire        [16:0] reciprocal;
+  wire signed [15:0] product_high;
+  wire signed [72:0] shift_output;
+
+  assign product_high = accumulator[31:16];
+
+  // Select the multiplicand
+  reg signed [31:0] x_cofactor;
+  reg signed [34:0] multiplicand;
+
+  always @(*) begin
+    case (x_entry)
+      E11:     x_cofactor = cofactor11;
+      E12:     x_cofactor = cofactor12;
+      E13:     x_cofactor = cofactor13;
+      E22:     x_cofactor = cofactor22;
+      E23:     x_cofactor = cofactor23;
+      default: x_cofactor = cofactor33;
+    endcase
+  end
+
+  always @(*) begin
+    case (x_source)
+      X_SCALED:       multiplicand = {{19{x_scaled[15]}}, x_scaled};
+      X_COFACTOR:     multiplicand = {{3{x_cofactor[31]}}, x_cofactor};
+      X_TRACE:        multiplicand = {{17{trace[17]}}, trace};
+      X_TRACE_SQUARE: multiplicand = trace_square;
+      X_RECIPROCAL:   multiplicand = {18'd0, reciprocal};
+      X_THETA:        multiplicand = {{19{theta[15]}}, theta};
+      default:        multiplicand = {{19{product_high[15]}}, product_high};
+    endcase
+  end
+
+  // Select the multiplier
+  reg signed [23:0] multiplier;
+
+  always @(*) begin
+    case (y_source)
+      Y_SCALED:        multiplier = y_scaled;
+      Y_ONE:           multiplier = 24'sd1;
+      Y_TRACE:         multiplier = {{6{trace[17]}}, trace};
+      Y_NUMERATOR:     multiplier = shift_output[23:0];
+      Y_THETA:         multiplier = {{8{theta[15]}}, theta};
+      Y_PRODUCT:       multiplier = {{8{product_high[15]}}, product_high};
+      Y_COSINE_FACTOR: multiplier = 24'sd2731;
+      default:         multiplier = 24'sd10923;
+    endcase
+  end
+
+  // Shared multiplier and accumulator
+  rpe_solve_mac u_mac (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .issue        (issue),
+    .issue_first  (issue_first),
+    .issue_negate (issue_negate),
+    .multiplicand (multiplicand),
+    .multiplier   (multiplier),
+    .accumulator  (accumulator)
+  );
+
+  // Store the cofactors and the trace terms
+  always @(posedge gated_clk) begin
+    if (step == 6'd6) begin
+      trace <= accumulator[17:0];
+    end
+    if (step == 6'd8) begin
+      cofactor11 <= accumulator[31:0];
+    end
+    if (step == 6'd10) begin
+      cofactor12 <= accumulator[31:0];
+    end
+    if (step == 6'd12) begin
+      cofactor13 <= accumulator[31:0];
+    end
+    if (step == 6'd13) begin
+      trace_square <= accumulator[34:0];
+    end
+    if (step == 6'd19) begin
+      cofactor23 <= accumulator[31:0];
+    end
+    if (step == 6'd21) begin
+      cofactor33 <= accumulator[31:0];
+    end
+    if (step == 6'd23) begin
+      cofactor22 <= accumulator[31:0];
+    end
+  end
+
+  // Measure b in the first three steps, then each sum
+  reg signed [56:0] sum_value;
+  reg        [5:0]  sum_length;
+  reg        [56:0] measure_input;
+
+  wire [6:0] measure_length;
+
+  always @(*) begin
+    case (measure_select)
+      2'd1:    measure_input = {{12{b1[44]}}, b1};
+      2'd2:    measure_input = {{12{b2[44]}}, b2};
+      2'd3:    measure_input = {{12{b3[44]}}, b3};
+      default: measure_input = accumulator[56:0];
+    endcase
+  end
+
+  rpe_solve_bit_length #(
+    .WIDTH  (57),
+    .LEVELS (6)
+  ) u_measure_length (
+    .value  (measure_input),
+    .length (measure_length)
+  );
+
+  always @(posedge gated_clk) begin
+    if (step == 6'd1) begin
+      rhs_length <= measure_length[5:0];
+    end
+    if (((step == 6'd2) | (step == 6'd3)) & (measure_length[5:0] > rhs_length)) begin
+      rhs_length <= measure_length[5:0];
+    end
+    if ((step == 6'd16) | (step == 6'd26) | (step == 6'd29) | (step == 6'd33)) begin
+      sum_value <= accumulator[56:0];
+      sum_length <= measure_length[5:0];
+    end
+  end
+
+  // Test the determinant against the cubed trace
+  // A determinant of 0 or less also counts as near-singular, which only a
+  // negative trace allows.
+  wire signed [58:0] cube_limit;
+  wire signed [58:0] determinant;
+
+  assign cube_limit = accumulator >>> 16;
+  assign determinant = {{2{sum_value[56]}}, sum_value};
+  assign singular_test = (trace == 18'sd0) | (determinant <= 59'sd0) | (determinant <= cube_limit);
+
+  // Share one right shifter between normalizing and scaling
+  // Appending 16 zero bits lets the right shift also cover the left shift of
+  // a determinant shorter than 16 bits.
+  reg signed [7:0] exponent_base;
+  reg signed [7:0] exponent;
+
+  wire [5:0]         numerator_excess;
+  wire [5:0]         scale_amount;
+  wire signed [39:0] limited_product;
+  wire [5:0]         shift_amount;
+  wire signed [72:0] shift_input;
+
+  assign numerator_excess = (sum_length > 6'd23) ? sum_length - 6'd23 : 6'd0;
+  assign shift_amount = scale_step ? scale_amount : determinant_step ? sum_length : numerator_excess + 6'd16;
+  assign shift_input = scale_step ? {{14{~limited_product[39]}}, ~limited_product, 19'h7ffff} : {sum_value, 16'd0};
+  assign shift_output = shift_input >>> shift_amount;
+
+  always @(posedge gated_clk) begin
+    if (determinant_step) begin
+      exponent_base <= {2'b00, sum_length} + 8'sd17 + {4'd0, shift_a} - {3'd0, shift_b};
+    end
+    if ((step == 6'd27) | (step == 6'd31) | (step == 6'd35)) begin
+      exponent <= exponent_base - {2'b00, numerator_excess};
+    end
+  end
+
+  rpe_solve_reciprocal u_reciprocal (
+    .clk        (gated_clk),
+    .load       (determinant_step),
+    .run        ((step > 6'd17) & (step < 6'd27)),
+    .divisor    (shift_output[15:0]),
+    .reciprocal (reciprocal)
+  );
+
+  // Scale and negate each step
+  // The product p is shifted right by 19 + k, where k < 0 is a left shift.
+  // A left shift past 19 places saturates any nonzero product, so the product
+  // is first limited to 20 bits. Shifting its complement with ones below
+  // gives -(p >> k) - 1, which leaves an increment for the next stage.
+  reg signed [39:0] complement;
+
+  wire signed [39:0] product;
+  wire signed [8:0]  scale_offset;
+
+  assign product = accumulator[39:0];
+  assign limited_product = (~exponent[7] | (product[39:19] == {21{product[19]}})) ? product :
+                           {{21{product[39]}}, {19{~product[39]}}};
+  assign scale_offset = {exponent[7], exponent} + 9'sd19;
+  assign scale_amount = scale_offset[8] ? 6'd0 : (scale_offset > 9'sd59) ? 6'd59 : scale_offset[5:0];
+
+  always @(posedge gated_clk) begin
+    complement <= shift_output[39:0];
+  end
+
+  // Increment and saturate the steps
+  wire [17:0] step_wide;
+  wire [15:0] step_narrow;
+
+  assign step_wide = (complement[39:17] != {23{complement[17]}}) ? {complement[39], {17{~complement[39]}}} :
+                     (complement[17:0] == 18'h1ffff) ? 18'h1ffff : complement[17:0] + 18'd1;
+  assign step_narrow = (complement[39:15] != {25{complement[15]}}) ? {complement[39], {15{~complement[39]}}} :
+                       (complement[15:0] == 16'h7fff) ? 16'h7fff : complement[15:0] + 16'd1;
+
+  always @(posedge gated_clk) begin
+    if (step == 6'd31) begin
+      step_x3 <= singular ? 16'sd0 : step_narrow;
+    end
+    if (step == 6'd35) begin
+      step_x1 <= singular ? 18'sd0 : step_wide;
+    end
+    if (step == 6'd39) begin
+      step_x2 <= singular ? 18'sd0 : step_wide;
+    end
+  end
+
+  // Update the pose
+  // A singular solve keeps theta_in as it is, without the clamp.
+  wire signed [20:0] ty_sum;
+  wire signed [20:0] tz_sum;
+  wire signed [16:0] theta_sum;
+
+  assign ty_sum = {ty_in[19], ty_in} + {{3{step_x1[17]}}, step_x1};
+  assign tz_sum = {tz_in[19], tz_in} + {{3{step_x2[17]}}, step_x2};
+  assign theta_sum = {theta_in[15], theta_in} + {step_x3[15], step_x3};
+
+  always @(posedge gated_clk) begin
+    if (step == 6'd32) begin
+      if (singular) begin
+        theta <= theta_in;
+      end else if (theta_sum > 17'sd16384) begin
+        theta <= 16'sd16384;
+      end else if (theta_sum < -17'sd16384) begin
+        theta <= -16'sd16384;
+      end else begin
+        theta <= theta_sum[15:0];
+      end
+    end
+    if (step == 6'd36) begin
+      ty <= (ty_sum[20] == ty_sum[19]) ? ty_sum[19:0] : {ty_sum[20], {19{~ty_sum[20]}}};
+    end
+    if (step == 6'd40) begin
+      tz <= (tz_sum[20] == tz_sum[19]) ? tz_sum[19:0] : {tz_sum[20], {19{~tz_sum[20]}}};
+    end
+  end
+
+  // Finish cosine and sine
+  // The constant 65538 holds the rounding term, and the cosine product is
+  // positive and below 2^26.
+  wire [17:0]        cosine_sum;
+  wire signed [17:0] sine_sum;
+
+  assign cosine_sum = 18'd65538 - {4'd0, theta_square_half} + {8'd0, accumulator[25:16]};
+  assign sine_sum = {{2{theta[15]}}, theta} - {{2{product_high[15]}}, product_high} + 18'sd2;
+
+  always @(posedge gated_clk) begin
+    if (step == 6'd36) begin
+      theta_square_half <= accumulator[30:17];
+    end
+    if (step == 6'd42) begin
+      cos_out <= cosine_sum[17:2];
+    end
+    if (step == 6'd43) begin
+      sin_out <= sine_sum[17:2];
+    end
+  end
+
+endmodule
