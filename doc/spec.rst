@@ -324,7 +324,7 @@ Its weight shift is 0 for a < T, 1 for a < 2T and 2 otherwise. For each inlier:
 
 ::
 
-    h(g) = rnd(g, 8)
+    h(g) = min(rnd(g, 8), 127) for g1 and g2,  min(rnd(g, 8), 511) for g3
     A(m, n) += (h(gm) * h(gn)) >> shift     for (m, n) in 11, 12, 13, 22, 23, 33
     b(m)    += (gm * r) >> shift            for m in 1, 2, 3
     inliers += 1

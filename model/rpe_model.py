@@ -436,7 +436,7 @@ def lane_pass(pose, table, threshold, points, columns, detail=None):
         if lane.region == REGION_NONE or size >= 4 * threshold:
             continue
         shift = 0 if size < threshold else 1 if size < 2 * threshold else 2
-        reduced = [rnd(g, 8) for g in lane.g]
+        reduced = [min(rnd(g, 8), limit) for g, limit in zip(lane.g, (127, 127, 511))]
         for index, (m, n) in enumerate(PAIRS):
             acc.a[index] += (reduced[m] * reduced[n]) >> shift
         for m in range(3):
