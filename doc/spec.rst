@@ -232,8 +232,11 @@ Point bits       Content
 ================ ==============================
 
 Profiles use the buffers alternately, starting with buffer 0 after reset. A
-buffer is free again once the last pass of its registration has read its last
-point, or once the profile that was filling it is discarded.
+buffer is free again once its registration's result words are loaded into the
+result unit, or once the profile that was filling it is discarded, and a
+discarded profile's buffer is taken by the next profile. Freeing the buffer
+only at the load keeps a third profile from closing while the anchoring still
+holds a closed profile that the sequencer has not taken.
 
 Anchoring
 ---------

@@ -149,7 +149,6 @@ module rpe_seq #(
   reg  [15:0] gauge_loss;
   reg  [9:0]  gauge_col;
 
-  wire        reads_done;
   wire [10:0] window_inliers;
   wire [10:0] last_inliers;
   wire [31:0] last_abs_sum;
@@ -186,8 +185,12 @@ module rpe_seq #(
       pass_go     <= take | solved;
       pass_last   <= solved & stop;
       res_load    <= (state == LOAD) & res_free;
+
+      // Free the point buffer only once the words are loaded. The anchor
+      // holds one closed profile, and the profile that would refill this
+      // buffer must not close before that one is taken.
       status_set  <= 16'd0;
-      buf_release <= {2{reads_done & (state == LAST)}} & {rd_buf, ~rd_buf};
+      buf_release <= {2{(state == LOAD) & res_free}} & {buffer, ~buffer};
       if (res_load) begin
         profile_number <= profile_number + 16'd1;
       end
@@ -339,7 +342,6 @@ module rpe_seq #(
     .buffer      (buffer),
     .field_start (field_start),
     .gauge_start (gauge_start),
-    .reads_done  (reads_done),
     .rd_valid    (rd_valid),
     .rd_buf      (rd_buf),
     .rd_addr     (rd_addr),

@@ -11,7 +11,6 @@ module rpe_seq_points #(
   input  wire        buffer,
   input  wire [9:0]  field_start,
   input  wire [9:0]  gauge_start,
-  output reg         reads_done,
 
   output reg         rd_valid,
   output reg         rd_buf,
@@ -79,9 +78,7 @@ module rpe_seq_points #(
       slot_active <= 1'b0;
       slot_point  <= 1'b0;
       rd_valid    <= 1'b0;
-      reads_done  <= 1'b0;
     end else begin
-      reads_done <= slot_active & slot_final;
       if (load) begin
         slot_active <= 1'b1;
         slot_point  <= ~segment_pre;
