@@ -113,7 +113,9 @@ The ring carries packets of six 16-bit flits through every node of the chip.
 The first flit is the header (ring_in_sop = 1), the second the address, and the
 last four the data, least significant part first. Flits of a packet can be
 separated by idle cycles. A header arriving in the middle of a packet starts a
-new packet, and the broken one is forwarded unanswered.
+new packet. The broken one has already left with its header answered, but
+nothing it asked for is carried out, because a write takes effect only on its
+sixth flit.
 
 The node forwards every flit two ring_clk cycles after it arrives. It never
 stalls the ring and never drops or adds a flit. It answers a packet only when
@@ -147,8 +149,11 @@ of the calibration grid is in bank ``2 * (j mod 2) + (i mod 2)`` at address
 ``16 * (j div 2) + (i div 2)``.
 
 A table write is refused while the table FIFO is full or closed, while the clk
-domain is in reset, or while the engine is not disabled and idle. The decision
-is made when the header arrives. An accepted word is written to its SRAM within
+domain is in reset, while CTRL.enable is 1, or while the engine is not disabled
+and idle. The decision is made when the header arrives, from synchronized
+views of the clk domain. A write whose header arrives within about three ring
+cycles of a very short rst_n pulse can therefore be answered accepted and
+then discarded by the reset. An accepted word is written to its SRAM within
 64 clk cycles after the last data flit, while the engine stays disabled.
 
 Registers
@@ -178,7 +183,7 @@ them. Writes that arrive meanwhile are sent once the first transfer is done.
 Bit    STATUS field      Meaning
 ====== ================= =========================================================
 0      engine_enabled    the clk shadow enable, synchronized
-1      engine_idle       the engine is disabled and idle, synchronized
+1      engine_idle       the engine is disabled and idle and no enable waits, synchronized
 2      clk_reset         the clk domain is in reset, synchronized
 3      fifo_open         the table FIFO is open
 4      rb_pending        a read-back is in progress
@@ -190,11 +195,15 @@ Bit    STATUS field      Meaning
 Read-back
 ~~~~~~~~~
 
-A write to RB_SEL starts a read-back. It is refused while rb_pending is 1 or the
-clk domain is in reset, and for a table source also while engine_idle is 0.
+A write to RB_SEL starts a read-back. It is refused while rb_pending is 1.
 When accepted, rb_pending becomes 1 and rb_valid 0. Once the word has crossed,
 RB_DATA holds it, rb_pending becomes 0 and rb_valid 1. This takes at most 16
-ring_clk cycles.
+ring_clk cycles, or about 8 more while the table FIFO reopens after a reset.
+The source is in the data flits, so it is checked on the clk side. A read-back
+of sources 5 to 7, of a table while the engine is not disabled and idle, or one
+that an rst_n reset cancels, ends not served: rb_pending becomes 0, rb_refused
+1 and RB_DATA 0. When rb_pending falls, exactly one of rb_valid and rb_refused
+is 1. A ring reset clears all read-back bits and RB_DATA.
 
 ====== ===================================== =====================================
 Source Word                                  Uses
@@ -209,9 +218,7 @@ Source Word                                  Uses
 5 to 7 refused                               none
 ====== ===================================== =====================================
 
-A table read-back that reaches the clk side after the engine was enabled again
-is not served: RB_DATA becomes 0 and rb_refused 1. A status bit that is set in
-the cycle of its clear stays set.
+A status bit that is set in the cycle of its clear stays set.
 
 Outcome where requests meet
 ---------------------------

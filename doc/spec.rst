@@ -505,6 +505,19 @@ write packet is refused while the FIFO is full or closed, while the clk side is
 in reset, or while the synchronized idle flag of the clk side is 0. A refused
 write changes nothing.
 
+The two domains are joined by a link handshake. The ring side raises a link
+request, and the clk side acknowledges it only when its read pointer and
+toggles are zero and it sees the ring's write pointer and toggles at zero. The
+FIFO is open while both are up. A ring reset drops the request at once. The
+clk side then drops its acknowledge and clears its pointer, and the ring side
+clears its own pointer only after it has seen the acknowledge fall, so a
+pointer jump is never sampled while the other side reads it. A clk reset
+raises a link-down flag that stays until the ring has dropped its request, so
+even a one-cycle reset closes the FIFO. The write pointer reaches clk through
+three synchronizer stages against two for the request, so a transfer spoiled
+by the asynchronous assertion of ring_rst_n is seen only after the request
+has dropped.
+
 Status and read-back data cross to the ring as held words behind a request and
 acknowledge handshake. A read-back of a table is served only while the engine
 is disabled and idle. A read-back of the captured node words or of the clk
