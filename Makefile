@@ -1,0 +1,49 @@
+# loggia-rpe build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+
+.PHONY: all test ci cases cases-check model-test lint signoff-function signoff-early flow-ci \
+        floorplan-check clean
+
+all: test
+
+include flow/flow.mk
+
+# Model and cases
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# Regenerate the cases into the build folder and compare with the committed ones
+cases-check:
+	rm -rf build/cases-check
+	$(PYTHON) tests/gen_cases.py --out build/cases-check
+	diff -r -q tests/cases build/cases-check
+
+# Lint of the whole RTL with the kit's SRAM and clock-gate models
+SRAM_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	  --top-module rpe_top rtl/*.v \
+	  $(SRAM_MODEL)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  +define+FUNCTIONAL $(CELL_MODEL) -Wno-fatal 2>&1 | tee build/lint.log | grep -E "^%Error" && exit 1 || true
+
+# Sign-off groups that CI runs on every landing
+signoff-function:
+	signoff run signoff/rpe_lane.toml --only lock,design,bench,mutants --out build/signoff-ci/rpe_lane
+	signoff run signoff/rpe_top.toml --only lock,design,bench,mutants --out build/signoff-ci/rpe_top
+
+signoff-early: lane-place top-synth
+	signoff run signoff/rpe_lane.toml --early $(LANE_RESULTS)/3_place.odb
+	signoff run signoff/rpe_top.toml --early build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(FLOW_VARIANT)/1_2_yosys.v
+
+floorplan-check: lane-place
+	CHECK_LEVEL=rpe_lane openroad -exit -no_init scripts/check_floorplan.tcl
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,137 @@
+# Flow targets of the lane and the top
+
+FLOW_VARIANT ?= base
+LANE_RTL ?= $(sort $(wildcard rtl/rpe_lane*.v))
+TOP_RTL ?= $(filter-out rtl/rpe_lane%,$(sort $(wildcard rtl/*.v)))
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(FLOW_VARIANT)
+FLOW_LANE = $(FLOW_ORFS) DESIGN_CONFIG=flow/rpe_lane/config.mk LANE_RTL="$(LANE_RTL)"
+FLOW_TOP = $(FLOW_ORFS) DESIGN_CONFIG=flow/rpe_top/config.mk TOP_RTL="$(TOP_RTL)"
+FLOW_STAMPS = build/flow/stamps/$(FLOW_VARIANT)
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+LANE_RESULTS = build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/$(FLOW_VARIANT)
+LANE_REPORTS = build/flow/rpe_lane/reports/ihp-sg13g2/rpe_lane/$(FLOW_VARIANT)
+TOP_REPORTS = build/flow/rpe_top/reports/ihp-sg13g2/rpe_top/$(FLOW_VARIANT)
+
+.PHONY: lane-synth lane-place lane-abstract top-synth top-place flow-views FORCE
+FORCE:
+
+# SRAM views
+# The kit's SRAM Liberty gives the output load limit in farads (6.4e-14)
+# against a unit of pF, and the resizer stops on it. The flow reads copies
+# with the limit in pF.
+SRAM_LIB = RM_IHPSG13_1P_256x64_c2_bm_bist
+FLOW_SRAM_VIEWS = build/flow/views/$(SRAM_LIB)_slow_1p08V_125C.lib \
+                  build/flow/views/$(SRAM_LIB)_fast_1p32V_m55C.lib \
+                  build/flow/views/$(SRAM_LIB)_typ_1p20V_25C.lib
+
+flow-views: $(FLOW_SRAM_VIEWS)
+
+build/flow/views/%.lib: $(FLOW_PLATFORM)/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+
+# Stage digests
+# A stage runs again only when the content of its inputs changes: its
+# digest file is rewritten, and so dated anew, only then.
+define flow_digest
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Print the cell count of a synthesis, with and without buffers
+define flow_cell_count
+	@awk '/ cells$$/ && !total {total = $$1} /sg13g2_buf_/ {buffers += $$1} \
+	  END {printf "%s synthesis: %d cells, %d buffers, %d without buffers\n", "$(1)", total, buffers, total - buffers}' \
+	  $(2)/synth_stat.txt | tee $(2)/synth_cells.txt
+endef
+
+# Settings that shape a placed database. The report and the picture come
+# with every placement run and are left out.
+FLOW_SETTINGS = flow/common.mk flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
+                flow/scripts/cut_rows.tcl flow/scripts/scan_replace.tcl \
+                flow/scripts/scan_stitch.tcl flow/scripts/global_route.tcl
+
+# Lane synthesis
+LANE_SYNTH_INPUTS = $(LANE_RTL) rtl/rpe_sram_256x64.v rtl/rpe_clock_gate.v \
+                    constraints/rpe_lane.func.sdc flow/common.mk flow/rpe_lane/config.mk \
+                    $(FLOW_SRAM_VIEWS)
+
+$(FLOW_STAMPS)/lane-synth.sum: FORCE $(FLOW_SRAM_VIEWS)
+	$(call flow_digest,$(LANE_SYNTH_INPUTS),$(LANE_RTL))
+
+$(FLOW_STAMPS)/lane-synth.done: $(FLOW_STAMPS)/lane-synth.sum
+	$(FLOW_LANE) do-yosys-canonicalize do-yosys do-1_synth
+	$(call flow_cell_count,rpe_lane,$(LANE_REPORTS))
+	touch $@
+
+lane-synth: $(FLOW_STAMPS)/lane-synth.done
+
+# Lane floorplan, grid and placement, every stage saved
+LANE_PLACE_INPUTS = $(FLOW_SETTINGS) flow/rpe_lane/config.mk flow/scripts/macros_lane.tcl \
+                    flow/scripts/pins_lane.tcl flow/scripts/pdn_lane.tcl
+
+$(FLOW_STAMPS)/lane-place.sum: FORCE
+	$(call flow_digest,$(LANE_PLACE_INPUTS))
+
+$(FLOW_STAMPS)/lane-place.done: $(FLOW_STAMPS)/lane-place.sum $(FLOW_STAMPS)/lane-synth.done
+	$(FLOW_LANE) do-floorplan do-place
+	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/image.tcl RUN_LOG_NAME_STEM=3_image \
+	  PLACE_IMAGE=$(abspath build/flow/rpe_lane_place.png)
+	touch $@
+
+lane-place: $(FLOW_STAMPS)/lane-place.done
+
+# Lane abstract
+# Each corner's timing view is written in a session of its own, because
+# with several corners loaded every view gets the slow clock-to-output.
+# The typical view serves sign-off, which times every corner.
+# LANE_ABSTRACT_STAGE names the lane database that the views come from.
+LANE_ABSTRACT_STAGE ?= 3_place
+LANE_ABSTRACT_INPUTS = flow/scripts/abstract.tcl constraints/rpe_lane.func.sdc
+
+$(FLOW_STAMPS)/lane-abstract.sum: FORCE
+	$(call flow_digest,$(LANE_ABSTRACT_INPUTS),$(LANE_ABSTRACT_STAGE))
+
+$(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/lane-abstract.sum $(FLOW_STAMPS)/lane-place.done
+	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	  CORNERS=slow ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(LANE_RESULTS)
+	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	  CORNERS=fast ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(LANE_RESULTS)
+	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ \
+	  CORNERS=typ ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(LANE_RESULTS)
+	touch $@
+
+lane-abstract: $(FLOW_STAMPS)/lane-abstract.done
+
+# Top synthesis, with the lane as a block from its views
+TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/rpe_top.func.sdc flow/common.mk \
+                   flow/rpe_top/config.mk $(FLOW_SRAM_VIEWS)
+
+$(FLOW_STAMPS)/top-synth.sum: FORCE $(FLOW_SRAM_VIEWS)
+	$(call flow_digest,$(TOP_SYNTH_INPUTS),$(TOP_RTL))
+
+$(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.sum $(FLOW_STAMPS)/lane-abstract.done
+	$(FLOW_TOP) do-yosys-canonicalize do-yosys do-1_synth
+	$(call flow_cell_count,rpe_top,$(TOP_REPORTS))
+	touch $@
+
+top-synth: $(FLOW_STAMPS)/top-synth.done
+
+# Top floorplan, grid and placement, every stage saved
+TOP_PLACE_INPUTS = $(FLOW_SETTINGS) flow/rpe_top/config.mk flow/scripts/macros_top.tcl \
+                   flow/scripts/pins_top.tcl flow/scripts/pdn_top.tcl
+
+$(FLOW_STAMPS)/top-place.sum: FORCE
+	$(call flow_digest,$(TOP_PLACE_INPUTS))
+
+$(FLOW_STAMPS)/top-place.done: $(FLOW_STAMPS)/top-place.sum $(FLOW_STAMPS)/top-synth.done
+	$(FLOW_TOP) do-floorplan do-place
+	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/image.tcl RUN_LOG_NAME_STEM=3_image \
+	  PLACE_IMAGE=$(abspath build/flow/rpe_top_place.png)
+	touch $@
+
+top-place: $(FLOW_STAMPS)/top-place.done

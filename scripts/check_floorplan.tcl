@@ -1,0 +1,330 @@
+# Floorplan check
+
+# Read the level and, unless CHECK_ODB names another, its placed database
+set level $::env(CHECK_LEVEL)
+if {[info exists ::env(CHECK_ODB)]} {
+  set odb_file $::env(CHECK_ODB)
+} else {
+  set odb_file build/flow/$level/results/ihp-sg13g2/$level/base/3_place.odb
+}
+set failures 0
+
+proc pass {text} {
+  puts "PASS  $text"
+}
+
+proc fail {text} {
+  global failures
+  puts "FAIL  $text"
+  incr failures
+}
+
+proc note {text} {
+  puts "NOTE  $text"
+}
+
+# Hold a figure of the outline once it is frozen, else report it
+proc outline {what value target tolerance} {
+  global outline_frozen
+  if {$outline_frozen} {
+    expect $what $value $target $tolerance
+  } else {
+    note [format "%s %.2f (%.2f at RTL freeze)" $what $value $target]
+  }
+}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# Report a figure against a target within a tolerance
+proc expect {what value target tolerance} {
+  if {abs($value - $target) <= $tolerance} {
+    pass [format "%s %.2f (plan %.2f)" $what $value $target]
+  } else {
+    fail [format "%s %.2f, plan %.2f" $what $value $target]
+  }
+}
+
+# Name the macro edge nearest to a pin
+proc pin_side {inst pin_name} {
+  set pin [[$inst findITerm $pin_name] getBBox]
+  set box [$inst getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set distances [list \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+  set side ""
+  set nearest ""
+  foreach {name distance} $distances {
+    if {$nearest eq "" || $distance < $nearest} {
+      set side $name
+      set nearest $distance
+    }
+  }
+  return $side
+}
+
+puts "Checking $level in $odb_file"
+read_db $odb_file
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+set core_width [um [$core dx]]
+set halo 8.0
+
+# The outline is set at RTL freeze. Until then its aspect ratio, height and
+# utilization are reported and not held.
+set outline_frozen 0
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Collect cells and macros
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# Signal routing layers of the flow and the pins
+set settings [open flow/common.mk]
+set text [read $settings]
+close $settings
+if {[regexp {MIN_ROUTING_LAYER = (\S+)} $text -> low] && [regexp {MAX_ROUTING_LAYER = (\S+)} $text -> high]
+    && $low eq "Metal2" && $high eq "Metal5"} {
+  pass "signal routing on Metal2 to Metal5 above the Metal1 cell pins"
+} else {
+  fail "flow routing layers are not Metal2 to Metal5"
+}
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $signal_layers} {
+        incr high_pins
+      }
+    }
+  }
+}
+if {$high_pins == 0} {
+  pass "every signal pin lies on Metal1 to Metal5"
+} else {
+  fail "$high_pins signal pin shapes lie above Metal5"
+}
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach layer [[$net getWire] getLayers] {
+    if {[$layer getName] ni $signal_layers} {
+      incr high_wires
+    }
+  }
+}
+if {$high_wires == 0} {
+  pass "no signal wire above Metal5"
+} else {
+  fail "$high_wires signal wires reach above Metal5"
+}
+
+# Halo around every macro
+set intruders 0
+set margin [ord::microns_to_dbu $halo]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+      incr intruders
+    }
+  }
+}
+if {$intruders == 0} {
+  pass [format "no cell within the %.0f um halo of %d macros" $halo [llength $macros]]
+} else {
+  fail "$intruders cells within the halo of a macro"
+}
+
+if {$level eq "rpe_top"} {
+  # Outline
+  expect "core width" $core_width 1975.0 1.0
+  outline "die aspect ratio" [expr {[um [$die dx]] / double([um [$die dy]])}] 1.25 0.01
+  outline "core height" [um [$core dy]] 1580.0 1.0
+  outline "utilization in percent" $utilization 52.0 2.0
+  note [format "cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+  # Rows and columns of the plan, core-relative: bottom edge, pin side
+  set rows {R1 {0.0 north} R2 {300.0 south} R3 {431.0 north} R4 {731.0 south}}
+  set spine_west 990.0
+  set count 0
+  foreach macro $macros {
+    set name [$macro getName]
+    set master [$macro getMaster]
+    set box [$macro getBBox]
+    set x [expr {[um [$box xMin]] - $core_x}]
+    set y [expr {[um [$box yMin]] - $core_y}]
+    if {[$master getName] eq "rpe_lane"} {
+      set column [expr {[string match *u_lane0* $name] ? 0 : 1}]
+      expect "$name bottom" $y 862.0 0.01
+      if {$column == 0} {
+        expect "$name east edge at the spine" [expr {$x + [um [$master getWidth]]}] $spine_west 0.01
+        set wanted R0
+      } else {
+        expect "$name east edge at the core edge" [expr {$x + [um [$master getWidth]]}] $core_width 0.01
+        set wanted MY
+      }
+      if {[$macro getOrient] eq $wanted} {
+        pass "$name orientation $wanted"
+      } else {
+        fail "$name orientation [$macro getOrient], plan $wanted"
+      }
+      incr count
+      continue
+    }
+    if {[regexp {u_cal_bank([0-3])} $name -> bank]} {
+      set column [expr {$bank / 2}]
+      set row [expr {$bank % 2 ? "R1" : "R2"}]
+    } elseif {[regexp {u_pbuf([01])_bank([01])} $name -> buffer bank]} {
+      set column $bank
+      set row [expr {$buffer ? "R4" : "R3"}]
+    } else {
+      fail "macro $name is not in the plan"
+      continue
+    }
+    lassign [dict get $rows $row] bottom facing
+    expect "$name bottom ($row)" $y $bottom 0.01
+    if {$column == 0} {
+      expect "$name east edge, halo to the spine" [expr {$x + [um [$master getWidth]]}] [expr {$spine_west - $halo}] 0.01
+    } else {
+      expect "$name east edge at the core edge" [expr {$x + [um [$master getWidth]]}] $core_width 0.01
+    }
+
+    # Pins face the row's channel and bit 63 lies at the spine
+    set side [pin_side $macro {A_DOUT[63]}]
+    if {$side eq $facing} {
+      pass "$name pins face $facing ([$macro getOrient])"
+    } else {
+      fail "$name pins face $side ([$macro getOrient]), plan $facing"
+    }
+    set bit63 [expr {[um [[[$macro findITerm {A_DOUT[63]}] getBBox] xMin]] - $core_x}]
+    set near [expr {$column == 0 ? $x + [um [$master getWidth]] : $x}]
+    if {abs($bit63 - $near) < 20.0} {
+      pass [format "%s A_DOUT\[63\] at x %.1f, at the spine side" $name $bit63]
+    } else {
+      fail [format "%s A_DOUT\[63\] at x %.1f, away from the spine side" $name $bit63]
+    }
+    incr count
+  }
+  if {$count == 10} {
+    pass "8 SRAMs and 2 lanes checked"
+  } else {
+    fail "$count macros found, the plan has 10"
+  }
+
+  # Pin sides: edge and core-relative span of each group
+  set groups {
+    {stripe_valid stripe_sop stripe_ready stripe_row* stripe_im*} west 119 300
+    {stripe_i0* stripe_ip*} west 550 731
+    {res_*} east 550 731
+    {ring_* clk ring_clk rst_n test_mode scan_*} north 990 1175
+  }
+  foreach {patterns edge low high} $groups {
+    set wrong {}
+    set total 0
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      set member 0
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set member 1
+        }
+      }
+      if {!$member} {
+        continue
+      }
+      incr total
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2 - $core_x}]
+      set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2 - $core_y}]
+      switch $edge {
+        west {set good [expr {[$box xMin] == [$die xMin] && $y >= $low && $y <= $high}]}
+        east {set good [expr {[$box xMax] == [$die xMax] && $y >= $low && $y <= $high}]}
+        north {set good [expr {[$box yMax] == [$die yMax] && $x >= $low && $x <= $high}]}
+      }
+      if {!$good} {
+        lappend wrong $name
+      }
+    }
+    if {$total > 0 && [llength $wrong] == 0} {
+      pass "$total pins of {$patterns} on the $edge edge at $low to $high"
+    } else {
+      fail "pins of {$patterns} off the $edge edge at $low to $high: [lrange $wrong 0 5] ([llength $wrong] of $total)"
+    }
+  }
+} else {
+  # Table along the north edge, pins facing the logic below
+  note [format "utilization %.1f%% of the core, %.1f%% of the area outside the table (cells %.0f um2)" \
+    $utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area]
+  if {[llength $macros] == 1 && [[[lindex $macros 0] getMaster] getName] eq $sram_master} {
+    set table [lindex $macros 0]
+    set box [$table getBBox]
+    expect "table top edge at the core's north edge" [um [$box yMax]] [um [$core yMax]] 0.01
+    set side [pin_side $table {A_DOUT[63]}]
+    if {$side eq "south"} {
+      pass "table pins face south to the logic ([$table getOrient])"
+    } else {
+      fail "table pins face $side ([$table getOrient]), plan south"
+    }
+  } else {
+    fail "expected the table SRAM as the only macro"
+  }
+
+  # Every signal pin on the east edge, which faces the spine, below the table
+  set wrong {}
+  set total 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr total
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$pin xMax] != [$die xMax] || [info exists box] && [$pin yMax] > [$box yMin]} {
+      lappend wrong [$bterm getName]
+    }
+  }
+  if {[llength $wrong] == 0} {
+    pass "$total signal pins on the east edge below the table"
+  } else {
+    fail "pins off the east edge or beside the table: [lrange $wrong 0 5] ([llength $wrong] of $total)"
+  }
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
