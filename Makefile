@@ -3,10 +3,14 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all test ci cases cases-check model-test lint signoff-function signoff-early flow-ci \
-        floorplan-check clean
+.PHONY: all test ci cases cases-check model-test lint signoff-function signoff-early \
+        signoff-early-lane signoff-early-top floorplan-check clean
 
 all: test
+
+# The test command: every check that CI runs
+test ci:
+	bash scripts/ci.sh
 
 include flow/flow.mk
 
@@ -38,8 +42,12 @@ signoff-function:
 	signoff run signoff/rpe_lane.toml --only lock,design,bench,mutants --out build/signoff-ci/rpe_lane
 	signoff run signoff/rpe_top.toml --only lock,design,bench,mutants --out build/signoff-ci/rpe_top
 
-signoff-early: lane-place top-synth
+signoff-early: signoff-early-lane signoff-early-top
+
+signoff-early-lane: lane-place
 	signoff run signoff/rpe_lane.toml --early $(LANE_RESULTS)/3_place.odb
+
+signoff-early-top: top-synth
 	signoff run signoff/rpe_top.toml --early build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(FLOW_VARIANT)/1_2_yosys.v
 
 floorplan-check: lane-place

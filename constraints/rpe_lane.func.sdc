@@ -55,5 +55,7 @@ if {[llength $free_inputs]} {
 }
 
 # Scan outputs
-# Nothing reads scan_out in operation, so it keeps the whole period.
-set_output_delay {*}$outside 0.0 [get_ports scan_out*]
+# They feed the top's chains, which leave the lane through the same spine
+# flops as the other outputs, so they take the same budget.
+set_output_delay {*}$outside -max 3.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

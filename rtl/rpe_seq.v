@@ -144,9 +144,9 @@ module rpe_seq #(
   reg  [15:0] step_x3;
 
   // Wear of the profile
-  reg  [15:0] head_wear;
+  reg  [14:0] head_wear;
   reg  [9:0]  head_col;
-  reg  [15:0] gauge_loss;
+  reg  [14:0] gauge_loss;
   reg  [9:0]  gauge_col;
 
   wire [10:0] window_inliers;
@@ -179,18 +179,19 @@ module rpe_seq #(
       res_load    <= 1'b0;
       status_set  <= 16'd0;
       buf_release <= 2'b00;
-      profile_number    <= 16'd0;
+      profile_number <= 16'd0;
     end else begin
       prof_taken  <= take;
       pass_go     <= take | solved;
       pass_last   <= solved & stop;
       res_load    <= (state == LOAD) & res_free;
+      status_set  <= 16'd0;
 
       // Free the point buffer only once the words are loaded. The anchor
       // holds one closed profile, and the profile that would refill this
       // buffer must not close before that one is taken.
-      status_set  <= 16'd0;
       buf_release <= {2{(state == LOAD) & res_free}} & {buffer, ~buffer};
+
       if (res_load) begin
         profile_number <= profile_number + 16'd1;
       end
@@ -324,10 +325,11 @@ module rpe_seq #(
     .gated_clk   (wear_clk)
   );
 
+  // Keep 15 bits, because a lane's loss never exceeds 32767
   always @(posedge wear_clk) begin
-    head_wear  <= head_odd ? l1_wear_head : l0_wear_head;
+    head_wear  <= head_odd ? l1_wear_head[14:0] : l0_wear_head[14:0];
     head_col   <= head_odd ? l1_wear_head_col : l0_wear_head_col;
-    gauge_loss <= gauge_odd ? l1_wear_gauge : l0_wear_gauge;
+    gauge_loss <= gauge_odd ? l1_wear_gauge[14:0] : l0_wear_gauge[14:0];
     gauge_col  <= gauge_odd ? l1_wear_gauge_col : l0_wear_gauge_col;
   end
 
@@ -411,7 +413,7 @@ module rpe_seq #(
                       6'd0, c_top, 12'd0, 1'b0, iterations};
   assign res_word1 = {{12{ty[19]}}, ty, {12{tz[19]}}, tz};
   assign res_word2 = {theta, cosine, sine, 5'd0, window_inliers};
-  assign res_word3 = {head_wear, 6'd0, head_col, gauge_loss, 6'd0, gauge_col};
+  assign res_word3 = {1'b0, head_wear, 6'd0, head_col, 1'b0, gauge_loss, 6'd0, gauge_col};
   assign res_word4 = {last_abs_sum, 21'd0, last_inliers};
   assign res_word5 = {5'd0, count_good, 5'd0, count_weak, 5'd0, count_sat, 5'd0, count_reject};
   assign res_word6 = {6'd0, field_start, 6'd0, gauge_start, 32'd0};

@@ -736,13 +736,14 @@ module rpe_top #(
         .tw_rdata       (lane1_tw_rdata)
       );
     end else begin : g_no_lane1
+      // A read-back of the lane 1 table returns the one table there is
       assign l1_acc_valid      = 1'b0;
       assign l1_acc_data       = 48'd0;
       assign l1_wear_head      = 16'd0;
       assign l1_wear_head_col  = 10'd0;
       assign l1_wear_gauge     = 16'd0;
       assign l1_wear_gauge_col = 10'd0;
-      assign lane1_tw_rdata    = 16'd0;
+      assign lane1_tw_rdata    = lane0_tw_rdata;
       assign scan_out[3:2]     = 2'b00;
     end
   endgenerate

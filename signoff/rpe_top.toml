@@ -6,6 +6,13 @@ synth = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/base/1_synth.v"
 odb = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/base/6_final.odb"
 gds = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/base/6_final.gds"
 
+# The lane is hardened once and placed twice
+[[macro]]
+name = "rpe_lane"
+lef = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane.lef"
+gds = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/6_final.gds"
+lib = { slow = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane_slow.lib", typical = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane_typ.lib", fast = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rpe_top.func.sdc"]

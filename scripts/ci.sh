@@ -1,0 +1,47 @@
+#!/bin/bash
+# Checks run on every landing
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+# Run one step, keep its log, count the result
+step() {
+  name=$1
+  shift
+  echo "=== $name: $*"
+  start=$(date +%s)
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "--- $name FAILED in $(( $(date +%s) - start )) s; last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log"
+  fi
+  grep -E "^(SIGNOFF|PASS|FAIL|OPEN) |figures:|passed|failed" "build/ci/$name.log" | tail -n 12
+}
+
+# Model and cases
+step model-test make model-test
+step cases-check make cases-check
+
+# Sign-off function groups at both levels
+step signoff-lane signoff run signoff/rpe_lane.toml --only lock,design,bench,mutants --out build/ci/signoff-rpe_lane
+step signoff-top signoff run signoff/rpe_top.toml --only lock,design,bench,mutants --out build/ci/signoff-rpe_top
+
+# Flow of the lane through placement, and the top's synthesis
+step lane-place make lane-place
+step floorplan-check make floorplan-check
+step top-synth make top-synth
+
+# Constraints and taps of both levels before routing
+step early-lane make signoff-early-lane
+step early-top make signoff-early-top
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
