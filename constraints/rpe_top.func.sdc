@@ -80,7 +80,10 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] 7.0
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan outputs
-# Nothing reads scan_out in operation, so it keeps the whole period. Chain 7
-# ends on a ring_clk flop.
-set_output_delay {*}$clk_outside 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$ring_outside 0.0 [get_ports {scan_out[7]}]
+# Nothing reads scan_out in operation. It gets half the period, which a
+# flop at the north edge meets. Chain 7 ends on a ring_clk flop.
+set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$clk_outside -max 3.5 $scan_clk_outputs
+set_output_delay {*}$clk_outside -min 0.0 $scan_clk_outputs
+set_output_delay {*}$ring_outside -max 20.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]

@@ -26,3 +26,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after placement"
+
+# Scan outputs in operation
+# No limit names them outside shift. They get half the clk period.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.5]

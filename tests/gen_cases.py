@@ -664,9 +664,37 @@ def case_revb():
     return case
 
 
+def case_single():
+    rng = np.random.default_rng(909)
+    scenes = [random_scene(rng) for _ in range(3)]
+
+    # Push some nodes past the point range, so points saturate both ways
+    nodes = camera_nodes()
+    for j in range(32):
+        nodes[2][j] = (nodes[2][j][0], -250 * 2048, 0)
+        nodes[27][j] = (-250 * 2048, nodes[27][j][1], 0)
+        nodes[29][j] = (250 * 2048, nodes[29][j][1], 0)
+
+    # Give two field-window bins a normal at the top of the Q2.14 range
+    table = design_table()
+    for k in (90, 91):
+        y_centre = -64.0 + 0.5 * k + 0.25
+        table[k] = rpe.pack_table(32767, 0, int(round(512 * 2.0 * y_centre)), 0)
+
+    case = Case("single", "Rail profiles registered with one iteration, so the pose is the first "
+                "step and shows the normal matrix directly. Node column 2 carries z and "
+                "columns 27 and 29 carry y beyond the point range, so points saturate, y "
+                "both ways. Table entries 90 and 91 hold ny = 32767, which the rounding of h(g) "
+                "holds at 127.",
+                rpe.Config(1, 0, 128), rpe.cal_image(nodes), table)
+    case.segments.append(Segment(profiles(scenes, rng), "Sent once."))
+    case.notes = scene_notes(scenes)
+    return case
+
+
 CASES = {"workload": case_workload, "resets": case_resets, "tables": case_tables,
          "edges": case_edges, "stalls": case_stalls, "framing": case_framing,
-         "singular": case_singular, "revb": case_revb}
+         "singular": case_singular, "revb": case_revb, "single": case_single}
 
 
 # Accuracy against the synthetic truth
