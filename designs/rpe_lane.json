@@ -80,7 +80,8 @@
       "+test=framing",
       "+test=singular",
       "+test=ring",
-      "+test=revb"
+      "+test=revb",
+      "+test=single"
     ],
     "timescale": "1ns/1ps"
   },

@@ -84,14 +84,16 @@
       "+test=framing",
       "+test=singular",
       "+test=ring",
-      "+test=revb"
+      "+test=revb",
+      "+test=single"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/rpe_model.py",
   "macros": [
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "rpe_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -151,7 +151,6 @@ module rpe_tb;
     flit_t flit;
     int    tag;
     int    position;
-    bit    relax;
     int    seq;
     bit    in_reset;
     bit    may_drop;
@@ -178,7 +177,6 @@ module rpe_tb;
   bit          ring_alive = 1'b0;
   bit          ring_outputs_armed = 1'b0;
   bit          ring_release_request = 1'b0;
-  int          ring_dropped = 0;
   logic [15:0] ring_rx [int];
 
   // Packet as the node sees it
@@ -189,6 +187,7 @@ module rpe_tb;
   // Register model
   logic [63:0] reg_model [0:6];
   bit          rb_sel_known = 1'b1;
+  bit          rb_started = 1'b0;
 
   // Expected result words
   typedef struct {
@@ -207,7 +206,6 @@ module rpe_tb;
   logic [15:0] flags_seen = 16'd0;
   logic [15:0] current_flags = 16'd0;
   longint      result_cycles [$];
-  int          result_segments [$];
 
   // Stripe driver
   logic [47:0] stream [$];
@@ -242,7 +240,6 @@ module rpe_tb;
 
   // Reset tracking
   int          rst_low_edges = 0;
-  int          rst_high_edges = 0;
   bit          rst_release_request = 1'b0;
   longint      release_cycle = 0;
   bit          clk_outputs_armed = 1'b0;
@@ -404,10 +401,9 @@ module rpe_tb;
 
     static function automatic slot_t idle_slot();
       slot_t slot;
-      slot.flit = '{valid: 1'b0, sop: rand32() % 2, data: rand32()};
+      slot.flit = '{valid: 1'b0, sop: 1'(rand32()), data: 16'(rand32())};
       slot.tag = -1;
       slot.position = 0;
-      slot.relax = 1'b0;
       slot.seq = 0;
       slot.in_reset = 1'b0;
       slot.may_drop = 1'b0;
@@ -420,17 +416,15 @@ module rpe_tb;
         fail($sformatf("ring flit %04h: sop %0b arrived, %0b left", sent.flit.data, sent.flit.sop, out.sop));
       if (sent.flit.sop) begin
         bit for_node;
-        for_node = sent.flit.data[15:12] == NODE && !sent.flit.data[11];
+        for_node = sent.flit.data[15:12] == 4'(NODE) && !sent.flit.data[11];
         node_packet_open = 1'b1;
         node_position = 0;
-        node_replaces = for_node && sent.flit.data[9:8] == OP_READ && sent.flit.data[7:0] <= REG_RB_DATA;
+        node_replaces = for_node && sent.flit.data[9:8] == 2'(OP_READ) && sent.flit.data[7:0] <= 8'(REG_RB_DATA);
         if (for_node) begin
           if (out.data[15:12] !== sent.flit.data[15:12] || out.data[9:0] !== sent.flit.data[9:0])
             fail($sformatf("answer header %04h does not match header %04h", out.data, sent.flit.data));
-          if (out.data[11] !== 1'b1 && !sent.relax)
+          if (out.data[11] !== 1'b1)
             fail($sformatf("header %04h for this node left unanswered (%04h)", sent.flit.data, out.data));
-          if (out.data[11] !== 1'b1 && out.data[10] !== 1'b0)
-            fail($sformatf("header %04h left refused but not answered", out.data));
         end else if (out.data !== sent.flit.data) begin
           fail($sformatf("header %04h not for this node changed to %04h", sent.flit.data, out.data));
         end
@@ -466,7 +460,7 @@ module rpe_tb;
     endtask
 
     static task automatic ring_push(logic [95:0] flits, output int tag, output int last_seq,
-                                    input int count = 6, input int gap = 0, input bit relax = 1'b0);
+                                    input int count = 6, input int gap = 0);
       tag = ring_next_tag++;
       for (int p = 0; p < count; p++) begin
         slot_t slot;
@@ -474,7 +468,6 @@ module rpe_tb;
         slot.flit = '{valid: 1'b1, sop: p == 0, data: p < 6 ? flits[16 * p +: 16] : 16'(rand32())};
         slot.tag = tag;
         slot.position = p;
-        slot.relax = relax && p == 0;
         slot.seq = ++ring_tx_seq;
         ring_tx_q.push_back(slot);
         if (p < count - 1)
@@ -543,6 +536,7 @@ module rpe_tb;
       reg_model[REG_RB_SEL] = 64'd0;
       reg_model[REG_RB_DATA] = 64'd0;
       rb_sel_known = 1'b1;
+      rb_started = 1'b0;
     endfunction
 
     static function automatic bit writable(int number);
@@ -556,6 +550,8 @@ module rpe_tb;
       void'(check_answer(answer, refused, $sformatf("write of register %0d", number)));
       if (!refused && writable(number))
         reg_model[number] = value & reg_mask(number);
+      if (!refused && number == REG_RB_SEL)
+        rb_started = 1'b1;
     endtask
 
     static task automatic reg_set(int number, logic [63:0] value);
@@ -586,6 +582,8 @@ module rpe_tb;
       logic [63:0] value;
       reg_read(REG_STATUS, value);
       status = value[7:0];
+      if (rb_started && !status[4] && status[5] == status[6])
+        fail($sformatf("STATUS %02h: a finished read-back must show exactly one of rb_valid and rb_refused", status));
     endtask
 
     static task automatic wait_status(logic [7:0] mask, logic [7:0] value, int max_polls, string what);
@@ -631,6 +629,30 @@ module rpe_tb;
       expect_status(ST_RB_PENDING | ST_RB_VALID | ST_RB_REFUSED, ST_RB_VALID, {"after ", what});
     endtask
 
+    // RB_SEL while rst_n is held: refused in its answer, or accepted and then not served
+    static task automatic rb_sel_in_reset(int source, int bank, int address);
+      answer_t     answer;
+      logic [63:0] word;
+      ring_transact(packet(header(OP_WRITE, REG_RB_SEL), 16'(REG_RB_SEL), rb_select(source, bank, address, 1'b0)),
+                    answer);
+      if (answer.seen != 6'h3F || answer.header[11] !== 1'b1) begin
+        fail($sformatf("RB_SEL write while rst_n is held not answered (header %04h)", answer.header));
+        return;
+      end
+      if (answer.header[10]) begin
+        note("RB_SEL while rst_n is held refused in its answer");
+        return;
+      end
+      rb_started = 1'b1;
+      rb_sel_known = 1'b0;
+      ring_idle(READBACK_WAIT);
+      reg_read(REG_RB_DATA, word);
+      if (word !== 64'd0)
+        fail($sformatf("read-back requested while rst_n is held left RB_DATA %h", word));
+      expect_status(ST_RB_PENDING | ST_RB_VALID | ST_RB_REFUSED, ST_RB_REFUSED, "after RB_SEL while rst_n is held");
+      note("RB_SEL while rst_n is held accepted and not served");
+    endtask
+
     // Read back one word that must be refused
     static task automatic read_back_refused(int source, int bank, int address, string what);
       logic [63:0] word;
@@ -638,10 +660,10 @@ module rpe_tb;
       rb_sel_known = 1'b0;
       if (word !== 64'd0)
         fail($sformatf("refused read-back (%s) left RB_DATA %h", what, word));
-      expect_status(ST_RB_PENDING | ST_RB_REFUSED, ST_RB_REFUSED, {"after refused read-back, ", what});
+      expect_status(ST_RB_PENDING | ST_RB_VALID | ST_RB_REFUSED, ST_RB_REFUSED, {"after refused read-back, ", what});
     endtask
 
-    // Tables
+    // Load all tables back to back
     static task automatic load_tables();
       int      tags [$];
       int      seqs [$];
@@ -708,6 +730,7 @@ module rpe_tb;
         banks.push_back(bank);
         addresses.push_back(address);
       end
+      rb_started = 1'b1;
       foreach (write_tags[i]) begin
         logic [63:0] expected;
         ring_collect(write_tags[i], write_seqs[i], answer);
@@ -730,7 +753,6 @@ module rpe_tb;
         note($sformatf("all 1536 table words read back unchanged %s", when));
     endtask
 
-    // Engine control
     static task automatic set_enable(bit enable);
       reg_set(REG_CTRL, {63'd0, enable});
       wait_status(ST_ENABLED | ST_UPDATE | ST_CLK_RESET, enable ? ST_ENABLED : 8'h00, 40,
@@ -747,7 +769,6 @@ module rpe_tb;
       wait_status(ST_UPDATE, 8'h00, 40, "control values taken");
     endtask
 
-    // Ring reset helpers
     static task automatic assert_ring_reset_after(int last_seq);
       wait (ring_drive_seq >= last_seq);
       @(posedge ring_clk);
@@ -816,7 +837,7 @@ module rpe_tb;
         stream_profile++;
         stream_u = 0;
         sop_cycles.push_back(clk_cycle);
-        pace_next_sop = clk_cycle + PROFILE_PERIOD;
+        pace_next_sop = clk_cycle + longint'(PROFILE_PERIOD);
       end else if (stream_u >= 0) begin
         stream_u++;
       end
@@ -863,13 +884,11 @@ module rpe_tb;
         flags_seen |= current_flags;
         profiles_checked++;
         result_cycles.push_back(clk_cycle);
-        result_segments.push_back(expected.segment);
         note($sformatf("segment %0d profile %0d checked (flags %02h)", expected.segment, expected.profile,
                        current_flags));
       end
     endfunction
 
-    // Stream control
     static task automatic start_stream(int segment, int mode);
       stream = segment_stripe[segment];
       stream_ptr = 0;
@@ -882,7 +901,7 @@ module rpe_tb;
 
     static task automatic wait_stream_done(int max_cycles, string what);
       longint deadline;
-      deadline = clk_cycle + max_cycles;
+      deadline = clk_cycle + longint'(max_cycles);
       while (stream_ptr < stream.size() && (stream_mode == STREAM_FULL || stream_mode == STREAM_PACED)) begin
         @(negedge clk);
         if (clk_cycle > deadline) begin
@@ -899,7 +918,9 @@ module rpe_tb;
 
     static task automatic wait_column(int profile, int u);
       longint deadline;
-      deadline = clk_cycle + (profile + 2) * 2 * PROFILE_PERIOD;
+      int     span;
+      span = (profile + 2) * 2 * PROFILE_PERIOD;
+      deadline = clk_cycle + longint'(span);
       while (stream_profile < profile || (stream_profile == profile && stream_u < u)) begin
         @(negedge clk);
         if (stream_ptr >= stream.size() || clk_cycle > deadline) begin
@@ -938,7 +959,7 @@ module rpe_tb;
 
     static task automatic wait_results(int max_cycles, string what);
       longint deadline;
-      deadline = clk_cycle + max_cycles;
+      deadline = clk_cycle + longint'(max_cycles);
       while (expect_q.size() != 0) begin
         @(negedge clk);
         if (clk_cycle > deadline) begin
@@ -1116,8 +1137,14 @@ module rpe_tb;
     endtask
 
     static task automatic run_case();
+      logic [63:0] word;
       read_case(test_name);
       prepare_case();
+
+      // Leave a status clear as the last read-back, so that a repeated clear would show
+      read_back_served(SRC_STATUS, 0, 0, 1'b1, word, "status read-back with clear");
+      if (word !== 64'd0)
+        fail($sformatf("clk status word %h before any profile, expected 0", word));
       if (test_name == "stalls") begin
         stall_mode = 1'b1;
         note("res_ready stalls on");
@@ -1166,7 +1193,7 @@ module rpe_tb;
       read_case("workload");
       prepare_case();
 
-      // Full rate
+      // Send at full rate
       note("workload: stripe offered every cycle");
       expect_segment(0);
       start_stream(0, STREAM_FULL);
@@ -1181,11 +1208,11 @@ module rpe_tb;
           if (sop_cycles[k + 1] - sop_cycles[k] > longest)
             longest = sop_cycles[k + 1] - sop_cycles[k];
         $display("FIGURE profile_cycles %0d", longest);
-        if (longest > PROFILE_PERIOD)
+        if (longest > longint'(PROFILE_PERIOD))
           fail($sformatf("profile_cycles %0d exceeds %0d", longest, PROFILE_PERIOD));
       end
 
-      // One profile every 2,048 cycles
+      // Pace one profile every 2,048 cycles
       paced = segment_present[1] ? 1 : 0;
       note($sformatf("workload: segment %0d paced at one profile per %0d cycles", paced, PROFILE_PERIOD));
       first_result = result_cycles.size();
@@ -1205,7 +1232,7 @@ module rpe_tb;
             longest = latency;
         end
         $display("FIGURE result_latency %0d", longest);
-        if (longest > LATENCY_LIMIT)
+        if (longest > longint'(LATENCY_LIMIT))
           fail($sformatf("result_latency %0d exceeds %0d", longest, LATENCY_LIMIT));
       end
       check_end_state(last_u == 1023);
@@ -1225,7 +1252,7 @@ module rpe_tb;
       read_case("resets");
       prepare_case();
 
-      // rst_n during a fill and a registration, with a read-back on its way
+      // Reset the clk domain during a fill and a registration, with a read-back on its way
       reset_profile = count_profiles(0) > 2 ? 2 : count_profiles(0) - 1;
       expect_segment(0);
       start_stream(0, STREAM_FULL);
@@ -1241,18 +1268,24 @@ module rpe_tb;
       if (answer.seen != 6'h3F || !answer.header[11])
         fail("RB_SEL write across rst_n not answered");
       rb_sel_known = 1'b0;
+      rb_started = rb_started || !answer.header[10];
 
-      // Ring side while the clk domain is held
+      // Probe the ring while rst_n is held
       wait_status(ST_CLK_RESET, ST_CLK_RESET, 10, "clk_reset");
       wait_status(ST_RB_PENDING, 8'h00, 10, "read-back cancelled by rst_n");
+      read_status(status);
+      reg_read(REG_RB_DATA, word);
+      if (status[6] && word !== 64'd0)
+        fail($sformatf("read-back cancelled by rst_n left RB_DATA %h", word));
+      note(status[6] ? "read-back across rst_n cancelled" : "read-back across rst_n served before the reset");
       expect_status(ST_ENABLED | ST_FIFO_OPEN, 8'h00, "while rst_n is held");
       table_write(SRC_CAL, 7, ~cal_words[7], 1'b1, "table write while rst_n is held");
       table_write(4, 9, ~table_words[9], 1'b1, "table write of both lanes while rst_n is held");
-      reg_write(REG_RB_SEL, rb_select(SRC_STATUS, 0, 0, 1'b0), answer, 1'b1);
+      rb_sel_in_reset(SRC_STATUS, 0, 0);
       reg_set(REG_CONV, config_words[1]);
       expect_status(ST_UPDATE, ST_UPDATE, "control write while rst_n is held");
 
-      // Column offered in the first cycle after release
+      // Offer a column in the first cycle after release
       stream_mode = STREAM_IDLE;
       single_column = first_sop(segment_present[1] ? 1 : 0);
       single_accepted = 1'b0;
@@ -1271,14 +1304,14 @@ module rpe_tb;
       wait_status(ST_ENABLED | ST_UPDATE | ST_CLK_RESET | ST_FIFO_OPEN, ST_ENABLED | ST_FIFO_OPEN, 40,
                   "engine enabled again after rst_n");
 
-      // Post-reset segment
+      // Send the segment after the reset
       after_segment = segment_present[1] ? 1 : 0;
       run_segment(after_segment, "after rst_n");
 
       set_enable(1'b0);
       verify_tables("after rst_n");
 
-      // Five corrections leave the table FIFO pointers away from 0
+      // Correct five unused nodes so that the table FIFO pointers stand away from 0
       after_segment = segment_present[2] ? 2 : after_segment;
       mark_used_nodes(after_segment);
       corrected.delete();
@@ -1294,7 +1327,7 @@ module rpe_tb;
       end
       set_enable(1'b1);
 
-      // ring_rst_n during a fill, with a read-back pending
+      // Reset the ring during a fill, with a read-back pending
       expect_segment(after_segment);
       start_stream(after_segment, STREAM_FULL);
       wait_column(count_profiles(after_segment) > 1 ? 1 : 0, 300);
@@ -1309,7 +1342,7 @@ module rpe_tb;
       wait (ring_tx_q.size() == 0);
       repeat (4) @(negedge ring_clk);
 
-      // Access in the first ring cycle after release
+      // Read CTRL in the first ring cycle after release
       ring_push(packet(header(OP_READ, REG_CTRL), 16'(REG_CTRL), READ_PAYLOAD), tag, last_seq);
       ring_release_request = 1'b1;
       ring_collect(tag, last_seq, answer);
@@ -1342,7 +1375,7 @@ module rpe_tb;
       note("results unaffected by ring_rst_n");
       check_end_state(last_u == 1023);
 
-      // Disabling sends the reset values of ITER, CONV and ROBUST too
+      // Disable, which also sends the reset values of ITER, CONV and ROBUST
       set_enable(1'b0);
       foreach (corrected[k]) begin
         cal_words[corrected[k]] = original[k];
@@ -1378,6 +1411,7 @@ module rpe_tb;
                 last_seq[1]);
       ring_collect(tag[0], last_seq[0], answer);
       void'(check_answer(answer, 1'b0, "first of two RB_SEL writes"));
+      rb_started = 1'b1;
       ring_collect(tag[1], last_seq[1], answer);
       void'(check_answer(answer, 1'b1, "RB_SEL write while a read-back is pending"));
       reg_model[REG_RB_SEL] = rb_select(source, bank, address, 1'b0);
@@ -1408,7 +1442,7 @@ module rpe_tb;
       end
       wait_status(8'hFF, ST_IDLE | ST_FIFO_OPEN, 10, "STATUS after reset");
 
-      // Packets for other nodes, and packets already answered
+      // Pass packets for other nodes and packets already answered
       note("packets for other nodes and answered packets pass unchanged");
       for (int node = 0; node < 16; node++) begin
         logic [15:0] head;
@@ -1426,13 +1460,13 @@ module rpe_tb;
         fail("answered read packet got its data replaced");
       reg_read(REG_CTRL, word);
 
-      // Idle cycles inside packets
+      // Insert idle cycles inside packets
       note("packets with idle cycles between flits");
       reg_read(REG_ITER, word, 1);
       reg_write(REG_CONV, 64'h1234, answer, 1'b0, 3);
       reg_read(REG_CONV, word, 2);
 
-      // Refusals
+      // Send requests that must be refused
       note("refused requests");
       for (int k = 0; k < 4; k++) begin
         int number;
@@ -1456,7 +1490,7 @@ module rpe_tb;
       reg_read(REG_CTRL, word);
       expect_status(ST_ENABLED | ST_UPDATE, 8'h00, "after refused requests");
 
-      // Field widths
+      // Write all ones to every field
       note("register fields");
       reg_set(REG_ITER, '1);
       reg_set(REG_CONV, '1);
@@ -1477,7 +1511,7 @@ module rpe_tb;
       reg_set(REG_CONV, 64'd4);
       reg_set(REG_ROBUST, 64'd128);
 
-      // Read-back refusals while enabled
+      // Request read-backs while enabled
       note("read-back refusals");
       read_back_refused(SRC_CAL, 2, 17, "calibration bank while enabled");
       read_back_refused(SRC_LANE0, 0, 3, "lane 0 table while enabled");
@@ -1491,7 +1525,7 @@ module rpe_tb;
       read_back_served(SRC_NODE, 1, 0, 1'b0, word, "node read-back while enabled");
       read_back_collision(SRC_STATUS, 0, 0, 64'd0, 1'b1);
 
-      // Flits outside packets
+      // Send loose flits, a seventh flit and broken packets
       note("loose flits, a seventh flit and broken packets");
       ring_push_loose(3, tag, last_seq);
       ring_collect(tag, last_seq, answer);
@@ -1500,19 +1534,19 @@ module rpe_tb;
       void'(check_answer(answer, 1'b0, "write with a seventh flit"));
       reg_model[REG_CONV] = 64'h77;
       reg_read(REG_CONV, word);
-      ring_push(packet(header(OP_WRITE, REG_CONV), 16'(REG_CONV), 64'h99), first_tag, first_seq, 4, 0, 1'b1);
+      ring_push(packet(header(OP_WRITE, REG_CONV), 16'(REG_CONV), 64'h99), first_tag, first_seq, 4);
       reg_read(REG_CONV, word);
       ring_collect(first_tag, first_seq, answer);
-      ring_push(packet(header(OP_WRITE, REG_ROBUST), 16'(REG_ROBUST), 64'h55), first_tag, first_seq, 1, 0, 1'b1);
+      ring_push(packet(header(OP_WRITE, REG_ROBUST), 16'(REG_ROBUST), 64'h55), first_tag, first_seq, 1);
       reg_read(REG_ROBUST, word);
       ring_collect(first_tag, first_seq, answer);
-      ring_push(packet(header(OP_WRITE, REG_ITER), 16'(REG_ITER), 64'h2), first_tag, first_seq, 5, 2, 1'b1);
+      ring_push(packet(header(OP_WRITE, REG_ITER), 16'(REG_ITER), 64'h2), first_tag, first_seq, 5, 2);
       reg_read(REG_ITER, word, 1);
       ring_collect(first_tag, first_seq, answer);
       reg_set(REG_CONV, 64'd4);
       set_enable(1'b0);
 
-      // rst_n alone as the ring sees it
+      // Hold rst_n alone
       note("rst_n alone");
       @(negedge clk);
       #1.7;
@@ -1520,7 +1554,7 @@ module rpe_tb;
       wait_status(ST_CLK_RESET, ST_CLK_RESET, 10, "clk_reset");
       expect_status(ST_ENABLED | ST_FIFO_OPEN | ST_RB_PENDING, 8'h00, "while rst_n is held");
       table_write(SRC_CAL, 1, 64'd1, 1'b1, "table write while rst_n is held");
-      reg_write(REG_RB_SEL, rb_select(SRC_STATUS, 0, 0, 1'b0), answer, 1'b1);
+      rb_sel_in_reset(SRC_STATUS, 0, 0);
       reg_read(REG_RB_SEL, word);
       reg_set(REG_CTRL, 64'd1);
       expect_status(ST_UPDATE, ST_UPDATE, "control write while rst_n is held");
@@ -1529,7 +1563,7 @@ module rpe_tb;
                   "control values sent again after rst_n");
       set_enable(1'b0);
 
-      // ring_rst_n in the middle of a packet
+      // Reset the ring in the middle of a packet
       note("ring_rst_n in the middle of a packet");
       ring_push(packet(header(OP_WRITE, REG_ITER), 16'(REG_ITER), 64'd3), tag, last_seq);
       wait (ring_drive_seq >= last_seq - 3);
@@ -1557,7 +1591,7 @@ module rpe_tb;
         reg_read(number, word);
       wait_status(8'hFF, ST_IDLE | ST_FIFO_OPEN, 10, "STATUS after ring_rst_n");
 
-      // Both resets with the synchronizers bypassed
+      // Reset both domains with the synchronizers bypassed
       note("resets in test_mode");
       test_mode = 1'b1;
       reset_both();
@@ -1572,6 +1606,8 @@ module rpe_tb;
 
     static task automatic run_tables();
       logic [63:0] word;
+      logic [63:0] original_word;
+      logic [7:0]  status;
       answer_t     answer;
       int          tag [2];
       int          last_seq [2];
@@ -1590,7 +1626,7 @@ module rpe_tb;
       write_config();
       read_back_collision(SRC_LANE0, 0, 5, table_words[5], 1'b1);
 
-      // Refused while enabled
+      // Write tables while enabled
       note("table writes and read-backs while enabled");
       set_enable(1'b1);
       table_write(2, 33, ~cal_words[2 * 256 + 33], 1'b1, "table write while enabled");
@@ -1601,7 +1637,7 @@ module rpe_tb;
       touched_bank = '{2, 0, 0};
       touched_address = '{33, 100, 100};
 
-      // Refused while busy
+      // Write tables while a registration runs
       expect_segment(0);
       start_stream(0, STREAM_FULL);
       wait_stream_done(8 * PROFILE_PERIOD, "tables");
@@ -1623,7 +1659,7 @@ module rpe_tb;
       wait_results(4 * PROFILE_PERIOD, "registration after disable");
       check_end_state(last_u == 1023);
 
-      // Refused while rst_n is held
+      // Write tables while rst_n is held
       note("table writes while rst_n is held");
       @(negedge clk);
       #2.3;
@@ -1632,7 +1668,7 @@ module rpe_tb;
       expect_status(ST_FIFO_OPEN | ST_RB_PENDING, 8'h00, "while rst_n is held");
       table_write(0, 250, ~cal_words[250], 1'b1, "table write while rst_n is held");
       table_write(4, 201, ~table_words[201], 1'b1, "table write of both lanes while rst_n is held");
-      reg_write(REG_RB_SEL, rb_select(SRC_CAL, 0, 250, 1'b0), answer, 1'b1);
+      rb_sel_in_reset(SRC_CAL, 0, 250);
       touched_source.push_back(SRC_CAL);
       touched_bank.push_back(0);
       touched_address.push_back(250);
@@ -1655,7 +1691,7 @@ module rpe_tb;
       if (word !== 64'd0)
         fail($sformatf("clk status word %h after rst_n, expected 0", word));
 
-      // Table write and enable in the same period
+      // Write a table word and enable at once
       note("table write followed at once by enable");
       fresh = cal_words[256 + 77] ^ 64'h0000_0055_AA00_0F0F;
       ring_push(packet(header(OP_TABLE, 1), 16'd77, fresh), tag[0], last_seq[0]);
@@ -1675,7 +1711,7 @@ module rpe_tb;
       if (word !== cal_words[256 + 77])
         fail($sformatf("restored table word reads %h, expected %h", word, cal_words[256 + 77]));
 
-      // Read-back followed at once by enable
+      // Read back and enable at once
       note("read-back followed at once by enable");
       ring_push(packet(header(OP_WRITE, REG_RB_SEL), 16'(REG_RB_SEL), rb_select(SRC_LANE1, 0, 201, 1'b0)), tag[0],
                 last_seq[0]);
@@ -1694,7 +1730,45 @@ module rpe_tb;
       expect_status(ST_RB_PENDING | ST_RB_VALID | ST_RB_REFUSED, ST_RB_VALID, "read-back before enable");
       wait_status(ST_ENABLED | ST_UPDATE, ST_ENABLED, 20, "enable after the read-back");
 
-      // Stripe stopped in mid-profile, then disable
+      // Disable with the stripe running, and change tables while columns keep arriving
+      note("disable in mid-profile with the stripe running, then table writes");
+      start_stream(0, STREAM_FULL);
+      wait_column(0, 300);
+      reg_set(REG_CTRL, 64'd0);
+      ring_push(packet(header(OP_WRITE, REG_RB_SEL), 16'(REG_RB_SEL), rb_select(SRC_CAL, 1, 40, 1'b0)), tag[0],
+                last_seq[0]);
+      ring_collect(tag[0], last_seq[0], answer);
+      void'(check_answer(answer, 1'b0, "RB_SEL just after disable"));
+      rb_started = 1'b1;
+      rb_sel_known = 1'b0;
+      ring_idle(READBACK_WAIT);
+      reg_read(REG_RB_DATA, word);
+      read_status(status);
+      if (status[6] ? word !== 64'd0 : word !== cal_words[256 + 40])
+        fail($sformatf("read-back just after disable: STATUS %02h, RB_DATA %h", status, word));
+      note(status[6] ? "read-back just after disable refused" : "read-back just after disable served");
+      wait_status(ST_ENABLED | ST_UPDATE, 8'h00, 20, "engine disabled");
+      require_ready = 1'b1;
+      wait_status(ST_IDLE, ST_IDLE, 100, "engine idle with the stripe running");
+      for (int k = 0; k < 3; k++) begin
+        int node;
+        node = node_index(10 + k, 20 - k);
+        original_word = cal_words[node];
+        cal_words[node] ^= 64'h0000_00F0_0F00_F00F;
+        table_write(node / 256, node % 256, cal_words[node], 1'b0, "table write while columns are dropped");
+        read_back_served(SRC_CAL, node / 256, node % 256, 1'b0, word, "table read-back while columns are dropped");
+        if (word !== cal_words[node])
+          fail($sformatf("table word written while columns are dropped reads %h, expected %h", word,
+                         cal_words[node]));
+        cal_words[node] = original_word;
+        table_write(node / 256, node % 256, original_word, 1'b0, "restoring a table word");
+      end
+      stream_mode = STREAM_IDLE;
+      wait_clk(2);
+      require_ready = 1'b0;
+      set_enable(1'b1);
+
+      // Stop the stripe in mid-profile, then disable
       note("stripe stopped after 600 columns, then disable");
       start_stream(0, STREAM_FULL);
       wait_column(0, 599);
@@ -1709,7 +1783,7 @@ module rpe_tb;
         fail($sformatf("table word written after the discard reads %h, expected %h", word, cal_words[2 * 256 + 140]));
       wait_clk(2500);
 
-      // Columns while disabled
+      // Offer columns while disabled
       note("columns offered while disabled");
       require_ready = 1'b1;
       start_stream(0, STREAM_FULL);
@@ -1720,7 +1794,7 @@ module rpe_tb;
       wait_clk(2500);
       expect_status(ST_IDLE, ST_IDLE, "after columns offered while disabled");
 
-      // The next profile after enabling
+      // Enable and send the profiles again
       set_enable(1'b1);
       run_segment(0, "after discard");
       note("FIFO-full refusal cannot be reached at the ring rate; every table write above was answered");
@@ -1769,10 +1843,8 @@ module rpe_tb;
         steps::fail("ring_out_valid is 1 during ring_rst_n");
     end else begin
       live = sent.flit.valid && !sent.in_reset && sent.epoch == ring_epoch;
-      if (live && sent.may_drop && !ring_alive && out.valid === 1'b0) begin
+      if (live && sent.may_drop && !ring_alive && out.valid === 1'b0)
         live = 1'b0;
-        ring_dropped++;
-      end
       if (!live && out.valid !== 1'b0)
         steps::fail($sformatf("ring flit %04h left with no flit two cycles before", out.data));
       else if (live && out.valid !== 1'b1)
@@ -1807,11 +1879,9 @@ module rpe_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      rst_high_edges++;
       rst_low_edges = 0;
     end else begin
       rst_low_edges++;
-      rst_high_edges = 0;
       if (rst_low_edges >= 3)
         clk_outputs_armed = 1'b1;
     end
@@ -1838,12 +1908,12 @@ module rpe_tb;
     last_sample = res_last;
     data_sample = res_data;
 
-    // Known outputs once reset has acted
+    // Check for unknown outputs once reset has acted
     if (clk_outputs_armed && $isunknown({stripe_ready, res_valid, res_last, res_data, scan_out}))
       steps::fail($sformatf("clk output unknown: stripe_ready %b res_valid %b res_last %b res_data %h scan_out %h",
                             stripe_ready, res_valid, res_last, res_data, scan_out));
 
-    // Ports closed while the clk domain is in reset
+    // Check the ports closed while the clk domain is in reset
     if (rst_low_edges >= 3) begin
       if (ready_sample !== 1'b0)
         steps::fail("stripe_ready is 1 three cycles into rst_n");
@@ -1861,7 +1931,7 @@ module rpe_tb;
     if (rst_n)
       results_flushed = 1'b0;
 
-    // Held result while stalled
+    // Check the result held while stalled
     if (previous_stalled && rst_n && rst_low_edges == 0) begin
       if (valid_sample !== 1'b1 || last_sample !== previous_last || data_sample !== previous_data)
         steps::fail($sformatf("result port changed while stalled: valid %b last %b->%b data %h->%h", valid_sample,
@@ -1884,7 +1954,7 @@ module rpe_tb;
       {stripe_sop, stripe_row, stripe_im, stripe_i0, stripe_ip} = 41'(({steps::rand32(), steps::rand32()}));
     end
 
-    // Transfers at the coming edge
+    // Take the transfers of the coming edge
     take = valid_sample === 1'b1 && res_ready;
     if (offer && ready_sample === 1'b1)
       steps::column_accepted(column);
@@ -1921,11 +1991,11 @@ module rpe_tb;
     ring_hist_0 = steps::idle_slot();
     ring_hist_1 = steps::idle_slot();
     case (test_name)
-      "ring":     watchdog_ns = 1.0e6;
-      "tables":   watchdog_ns = 8.0e6;
-      "resets":   watchdog_ns = 12.0e6;
-      "stalls":   watchdog_ns = 10.0e6;
-      default:    watchdog_ns = 6.0e6;
+      "ring":     watchdog_ns = 0.5e6;
+      "tables":   watchdog_ns = 5.0e6;
+      "resets":   watchdog_ns = 8.0e6;
+      "stalls":   watchdog_ns = 3.0e6;
+      default:    watchdog_ns = 2.0e6;
     endcase
     $display("run %s, seed %0d, clk period %.2f ns, ring period 40 ns", test_name, seed, clk_period);
     case (test_name)
@@ -1934,7 +2004,7 @@ module rpe_tb;
       "ring":     steps::run_ring();
       "tables":   steps::run_tables();
       "revb":     steps::run_revb();
-      "edges", "framing", "singular", "stalls": steps::run_case();
+      "edges", "framing", "singular", "single", "stalls": steps::run_case();
       default:    steps::fail($sformatf("unknown test %s", test_name));
     endcase
     if (expect_q.size() != 0)

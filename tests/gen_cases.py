@@ -668,6 +668,10 @@ def case_single():
     rng = np.random.default_rng(909)
     scenes = [random_scene(rng) for _ in range(3)]
 
+    # Reject the even columns where y saturates, so only lane 1 clamps there
+    for scene in scenes:
+        scene.overrides = {u: (500, 500, 500, 500) for u in range(840, 1024, 2)}
+
     # Push some nodes past the point range, so points saturate both ways
     nodes = camera_nodes()
     for j in range(32):
@@ -685,7 +689,9 @@ def case_single():
                 "step and shows the normal matrix directly. Node column 2 carries z and "
                 "columns 27 and 29 carry y beyond the point range, so points saturate, y "
                 "both ways. Table entries 90 and 91 hold ny = 32767, which the rounding of h(g) "
-                "holds at 127.",
+                "holds at 127. "
+                "The even columns from 840 on are flat and rejected, so only lane 1 sees "
+                "clamped table indices.",
                 rpe.Config(1, 0, 128), rpe.cal_image(nodes), table)
     case.segments.append(Segment(profiles(scenes, rng), "Sent once."))
     case.notes = scene_notes(scenes)
