@@ -54,21 +54,21 @@ module rpe_cal (
 );
 
   // Stage valid bits
-  reg [9:0] stage_valid;
+  reg [10:0] stage_valid;
   reg       capture_pending;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 10'd0;
+      stage_valid <= 11'd0;
     end else begin
-      stage_valid <= {stage_valid[8:0], in_valid};
+      stage_valid <= {stage_valid[9:0], in_valid};
     end
   end
 
-  assign pt_valid = stage_valid[9];
+  assign pt_valid = stage_valid[10];
 
   // Datapath clock gate
-  wire gate_enable = in_valid | (|stage_valid[8:0]) | cfg_valid | capture_pending;
+  wire gate_enable = in_valid | (|stage_valid[9:0]) | cfg_valid | capture_pending;
   wire gated_clk;
 
   rpe_clock_gate u_clock_gate (
@@ -342,9 +342,10 @@ module rpe_cal (
 
   // Interpolate along the row and saturate to the point format
   rpe_cal_lerp #(
-    .SHIFT     (15),
-    .OUT_WIDTH (15),
-    .SATURATE  (1)
+    .SHIFT         (15),
+    .OUT_WIDTH     (15),
+    .SATURATE      (1),
+    .SPLIT_PRODUCT (1)
   ) u_lerp_y (
     .clk    (gated_clk),
     .low    (even_y),
@@ -354,9 +355,10 @@ module rpe_cal (
   );
 
   rpe_cal_lerp #(
-    .SHIFT     (15),
-    .OUT_WIDTH (15),
-    .SATURATE  (1)
+    .SHIFT         (15),
+    .OUT_WIDTH     (15),
+    .SATURATE      (1),
+    .SPLIT_PRODUCT (1)
   ) u_lerp_z (
     .clk    (gated_clk),
     .low    (even_z),
@@ -367,12 +369,16 @@ module rpe_cal (
 
   reg [14:0] tag9;
   reg [1:0]  quality9;
+  reg [14:0] tag10;
+  reg [1:0]  quality10;
 
   always @(posedge gated_clk) begin
     tag9 <= tag8;
     quality9 <= quality8;
-    pt_tag <= tag9;
-    pt_q <= quality9;
+    tag10 <= tag9;
+    quality10 <= quality9;
+    pt_tag <= tag10;
+    pt_q <= quality10;
   end
 
 endmodule

@@ -1,9 +1,10 @@
-// Three-stage linear interpolation
+// Pipelined linear interpolation
 
 module rpe_cal_lerp #(
   parameter SHIFT = 11,
   parameter OUT_WIDTH = 20,
-  parameter SATURATE = 0
+  parameter SATURATE = 0,
+  parameter SPLIT_PRODUCT = 0
 ) (
   input  wire                        clk,
   input  wire signed [19:0]          low,
@@ -26,18 +27,52 @@ module rpe_cal_lerp #(
 
   // Multiply by the two 6-bit digits of the weight, which arrives one cycle
   // after the nodes. The top digit is at most 32, so its product fits in 26 bits.
-  wire signed [6:0] weight_low = {1'b0, weight[5:0]};
-  wire signed [6:0] weight_high = {1'b0, weight[11:6]};
-
   reg signed [26:0] product_low;
   reg signed [25:0] product_high;
   reg signed [19:0] base2;
 
-  always @(posedge clk) begin
-    product_low <= difference * weight_low;
-    product_high <= difference * weight_high;
-    base2 <= base1;
-  end
+  generate
+    if (SPLIT_PRODUCT) begin : g_split
+      // Multiply by 3-bit digits and merge them in pairs a cycle later. The
+      // extra cycle halves the depth of the product path.
+      wire signed [3:0] weight0 = {1'b0, weight[2:0]};
+      wire signed [3:0] weight1 = {1'b0, weight[5:3]};
+      wire signed [3:0] weight2 = {1'b0, weight[8:6]};
+      wire signed [3:0] weight3 = {1'b0, weight[11:9]};
+
+      reg signed [23:0] part0;
+      reg signed [23:0] part1;
+      reg signed [23:0] part2;
+      reg signed [23:0] part3;
+      reg signed [19:0] base_part;
+
+      always @(posedge clk) begin
+        part0 <= difference * weight0;
+        part1 <= difference * weight1;
+        part2 <= difference * weight2;
+        part3 <= difference * weight3;
+        base_part <= base1;
+      end
+
+      // The top 3-bit digit is at most 4, so its product fits in 23 bits
+      wire sign3_unused = part3[23];
+
+      always @(posedge clk) begin
+        product_low <= {{3{part0[23]}}, part0} + {part1, 3'd0};
+        product_high <= {{2{part2[23]}}, part2} + {part3[22:0], 3'd0};
+        base2 <= base_part;
+      end
+    end else begin : g_single
+      wire signed [6:0] weight_low = {1'b0, weight[5:0]};
+      wire signed [6:0] weight_high = {1'b0, weight[11:6]};
+
+      always @(posedge clk) begin
+        product_low <= difference * weight_low;
+        product_high <= difference * weight_high;
+        base2 <= base1;
+      end
+    end
+  endgenerate
 
   // Add the products onto the base and round
   wire signed [31:0] base_term = {base2[19], base2, 11'd0};

@@ -29,8 +29,8 @@ module rpe_solve (
   output reg  signed [15:0] sin_out
 );
 
-  localparam [5:0] DETERMINANT_STEP = 6'd17;
-  localparam [5:0] LAST_STEP = 6'd43;
+  localparam [5:0] DETERMINANT_STEP = 6'd19;
+  localparam [5:0] LAST_STEP = 6'd46;
 
   // Multiplicand sources
   localparam [2:0] X_SCALED = 3'd0;
@@ -114,81 +114,173 @@ module rpe_solve (
     .gated_clk   (gated_clk)
   );
 
+  // Copy the inputs
+  // The inputs are held from start to done, so local copies let the solver
+  // be placed away from the sequencer that sums them. The copies have their
+  // own clock gate, which saves a hold multiplexer on each of them.
+  wire copy_clk;
+
+  rpe_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  reg signed [28:0] a11_copy;
+  reg signed [28:0] a12_copy;
+  reg signed [28:0] a13_copy;
+  reg signed [28:0] a22_copy;
+  reg signed [28:0] a23_copy;
+  reg signed [28:0] a33_copy;
+  reg signed [44:0] b1_copy;
+  reg signed [44:0] b2_copy;
+  reg signed [44:0] b3_copy;
+  reg signed [19:0] ty_copy;
+  reg signed [19:0] tz_copy;
+  reg signed [15:0] theta_copy;
+
+  always @(posedge copy_clk) begin
+    a11_copy <= a11;
+    a12_copy <= a12;
+    a13_copy <= a13;
+    a22_copy <= a22;
+    a23_copy <= a23;
+    a33_copy <= a33;
+    b1_copy <= b1;
+    b2_copy <= b2;
+    b3_copy <= b3;
+    ty_copy <= ty_in;
+    tz_copy <= tz_in;
+    theta_copy <= theta_in;
+  end
+
   // Product schedule
   // Each sum occupies consecutive issue slots, because the accumulator keeps
   // one running sum. A result is in the accumulator three steps after its last
   // product is issued and stays there for exactly one step unless no product
-  // follows. The schedule is decoded a step ahead to keep the decode out of
-  // the operand paths.
-  reg  [16:0] schedule;
-  reg  [16:0] schedule_next;
-  wire [2:0]  x_source;
-  wire [3:0]  x_entry;
-  wire [2:0]  y_source;
-  wire [3:0]  y_entry;
-  wire        issue_negate;
-  wire        issue_first;
-  wire        issue;
+  // follows. An entry is looked up two steps before its issue. One step
+  // before the issue, the scaled entry of A or b is registered and the sources
+  // are decoded into one-hot selects, so that the operand multiplexers only
+  // pick among registers. The first product issues at step 3, after the
+  // inputs are copied and the shift of A is found.
+  reg  [16:0] plan_next;
+  wire [5:0]  plan_step;
+  wire [2:0]  next_x_source;
+  wire [3:0]  next_x_entry;
+  wire [2:0]  next_y_source;
+  wire [3:0]  next_y_entry;
+  wire [2:0]  next_flags;
+
+  assign plan_step = step + 6'd2;
 
   always @(*) begin
-    case (step_next)
-      6'd1:    schedule_next = {X_SCALED, E11, Y_ONE, E11, ADD_FIRST};
-      6'd2:    schedule_next = {X_SCALED, E22, Y_ONE, E11, ADD};
-      6'd3:    schedule_next = {X_SCALED, E33, Y_ONE, E11, ADD};
-      6'd4:    schedule_next = {X_SCALED, E22, Y_SCALED, E33, ADD_FIRST};
-      6'd5:    schedule_next = {X_SCALED, E23, Y_SCALED, E23, SUBTRACT};
-      6'd6:    schedule_next = {X_SCALED, E13, Y_SCALED, E23, ADD_FIRST};
-      6'd7:    schedule_next = {X_SCALED, E12, Y_SCALED, E33, SUBTRACT};
-      6'd8:    schedule_next = {X_SCALED, E12, Y_SCALED, E23, ADD_FIRST};
-      6'd9:    schedule_next = {X_SCALED, E13, Y_SCALED, E22, SUBTRACT};
-      6'd10:   schedule_next = {X_TRACE, E11, Y_TRACE, E11, ADD_FIRST};
-      6'd11:   schedule_next = {X_COFACTOR, E11, Y_SCALED, E11, ADD_FIRST};
-      6'd12:   schedule_next = {X_COFACTOR, E12, Y_SCALED, E12, ADD};
-      6'd13:   schedule_next = {X_COFACTOR, E13, Y_SCALED, E13, ADD};
-      6'd14:   schedule_next = {X_TRACE_SQUARE, E11, Y_TRACE, E11, ADD_FIRST};
-      6'd15:   schedule_next = {X_SCALED, E12, Y_SCALED, E13, ADD_FIRST};
-      6'd16:   schedule_next = {X_SCALED, E11, Y_SCALED, E23, SUBTRACT};
-      6'd17:   schedule_next = {X_SCALED, E11, Y_SCALED, E22, ADD_FIRST};
-      6'd18:   schedule_next = {X_SCALED, E12, Y_SCALED, E12, SUBTRACT};
-      6'd19:   schedule_next = {X_SCALED, E11, Y_SCALED, E33, ADD_FIRST};
-      6'd20:   schedule_next = {X_SCALED, E13, Y_SCALED, E13, SUBTRACT};
-      6'd21:   schedule_next = {X_COFACTOR, E13, Y_SCALED, EB1, ADD_FIRST};
-      6'd22:   schedule_next = {X_COFACTOR, E23, Y_SCALED, EB2, ADD};
-      6'd23:   schedule_next = {X_COFACTOR, E33, Y_SCALED, EB3, ADD};
-      6'd24:   schedule_next = {X_COFACTOR, E11, Y_SCALED, EB1, ADD_FIRST};
-      6'd25:   schedule_next = {X_COFACTOR, E12, Y_SCALED, EB2, ADD};
-      6'd26:   schedule_next = {X_COFACTOR, E13, Y_SCALED, EB3, ADD};
-      6'd27:   schedule_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
-      6'd28:   schedule_next = {X_COFACTOR, E12, Y_SCALED, EB1, ADD_FIRST};
-      6'd29:   schedule_next = {X_COFACTOR, E22, Y_SCALED, EB2, ADD};
-      6'd30:   schedule_next = {X_COFACTOR, E23, Y_SCALED, EB3, ADD};
-      6'd31:   schedule_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
-      6'd33:   schedule_next = {X_THETA, E11, Y_THETA, E11, ADD_FIRST};
-      6'd35:   schedule_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
-      6'd36:   schedule_next = {X_PRODUCT, E11, Y_PRODUCT, E11, ADD_FIRST};
-      6'd37:   schedule_next = {X_THETA, E11, Y_PRODUCT, E11, ADD_FIRST};
-      6'd39:   schedule_next = {X_PRODUCT, E11, Y_COSINE_FACTOR, E11, ADD_FIRST};
-      6'd40:   schedule_next = {X_PRODUCT, E11, Y_SINE_FACTOR, E11, ADD_FIRST};
-      default: schedule_next = 17'd0;
+    case (plan_step)
+      6'd3:    plan_next = {X_SCALED, E11, Y_ONE, E11, ADD_FIRST};
+      6'd4:    plan_next = {X_SCALED, E22, Y_ONE, E11, ADD};
+      6'd5:    plan_next = {X_SCALED, E33, Y_ONE, E11, ADD};
+      6'd6:    plan_next = {X_SCALED, E22, Y_SCALED, E33, ADD_FIRST};
+      6'd7:    plan_next = {X_SCALED, E23, Y_SCALED, E23, SUBTRACT};
+      6'd8:    plan_next = {X_SCALED, E13, Y_SCALED, E23, ADD_FIRST};
+      6'd9:    plan_next = {X_SCALED, E12, Y_SCALED, E33, SUBTRACT};
+      6'd10:   plan_next = {X_SCALED, E12, Y_SCALED, E23, ADD_FIRST};
+      6'd11:   plan_next = {X_SCALED, E13, Y_SCALED, E22, SUBTRACT};
+      6'd12:   plan_next = {X_TRACE, E11, Y_TRACE, E11, ADD_FIRST};
+      6'd13:   plan_next = {X_COFACTOR, E11, Y_SCALED, E11, ADD_FIRST};
+      6'd14:   plan_next = {X_COFACTOR, E12, Y_SCALED, E12, ADD};
+      6'd15:   plan_next = {X_COFACTOR, E13, Y_SCALED, E13, ADD};
+      6'd16:   plan_next = {X_TRACE_SQUARE, E11, Y_TRACE, E11, ADD_FIRST};
+      6'd17:   plan_next = {X_SCALED, E12, Y_SCALED, E13, ADD_FIRST};
+      6'd18:   plan_next = {X_SCALED, E11, Y_SCALED, E23, SUBTRACT};
+      6'd19:   plan_next = {X_SCALED, E11, Y_SCALED, E22, ADD_FIRST};
+      6'd20:   plan_next = {X_SCALED, E12, Y_SCALED, E12, SUBTRACT};
+      6'd21:   plan_next = {X_SCALED, E11, Y_SCALED, E33, ADD_FIRST};
+      6'd22:   plan_next = {X_SCALED, E13, Y_SCALED, E13, SUBTRACT};
+      6'd23:   plan_next = {X_COFACTOR, E13, Y_SCALED, EB1, ADD_FIRST};
+      6'd24:   plan_next = {X_COFACTOR, E23, Y_SCALED, EB2, ADD};
+      6'd25:   plan_next = {X_COFACTOR, E33, Y_SCALED, EB3, ADD};
+      6'd26:   plan_next = {X_COFACTOR, E11, Y_SCALED, EB1, ADD_FIRST};
+      6'd27:   plan_next = {X_COFACTOR, E12, Y_SCALED, EB2, ADD};
+      6'd28:   plan_next = {X_COFACTOR, E13, Y_SCALED, EB3, ADD};
+      6'd30:   plan_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
+      6'd31:   plan_next = {X_COFACTOR, E12, Y_SCALED, EB1, ADD_FIRST};
+      6'd32:   plan_next = {X_COFACTOR, E22, Y_SCALED, EB2, ADD};
+      6'd33:   plan_next = {X_COFACTOR, E23, Y_SCALED, EB3, ADD};
+      6'd35:   plan_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
+      6'd36:   plan_next = {X_THETA, E11, Y_THETA, E11, ADD_FIRST};
+      6'd38:   plan_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
+      6'd39:   plan_next = {X_PRODUCT, E11, Y_PRODUCT, E11, ADD_FIRST};
+      6'd40:   plan_next = {X_THETA, E11, Y_PRODUCT, E11, ADD_FIRST};
+      6'd42:   plan_next = {X_PRODUCT, E11, Y_COSINE_FACTOR, E11, ADD_FIRST};
+      6'd43:   plan_next = {X_PRODUCT, E11, Y_SINE_FACTOR, E11, ADD_FIRST};
+      default: plan_next = 17'd0;
     endcase
   end
 
-  // Decode the wide selects a step ahead
+  assign {next_x_source, next_x_entry, next_y_source, next_y_entry, next_flags} = plan_next;
+
+  reg  [2:0]  plan_x_source;
+  reg  [3:0]  plan_x_entry;
+  reg  [2:0]  plan_y_source;
+  reg  [2:0]  plan_flags;
+
+  // Decode the sources into one-hot selects
+  wire [10:0] x_select_next;
+  wire [6:0]  y_select_next;
+
+  assign x_select_next[0] = (plan_x_source == X_SCALED) | (plan_x_source == X_TRACE);
+  assign x_select_next[1] = (plan_x_source == X_COFACTOR) & (plan_x_entry == E11);
+  assign x_select_next[2] = (plan_x_source == X_COFACTOR) & (plan_x_entry == E12);
+  assign x_select_next[3] = (plan_x_source == X_COFACTOR) & (plan_x_entry == E13);
+  assign x_select_next[4] = (plan_x_source == X_COFACTOR) & (plan_x_entry == E22);
+  assign x_select_next[5] = (plan_x_source == X_COFACTOR) & (plan_x_entry == E23);
+  assign x_select_next[6] = (plan_x_source == X_COFACTOR) & (plan_x_entry == E33);
+  assign x_select_next[7] = (plan_x_source == X_TRACE_SQUARE);
+  assign x_select_next[8] = (plan_x_source == X_RECIPROCAL);
+  assign x_select_next[9] = (plan_x_source == X_THETA);
+  assign x_select_next[10] = (plan_x_source == X_PRODUCT);
+
+  assign y_select_next[0] = (plan_y_source == Y_SCALED) | (plan_y_source == Y_TRACE);
+  assign y_select_next[1] = (plan_y_source == Y_NUMERATOR);
+  assign y_select_next[2] = (plan_y_source == Y_THETA);
+  assign y_select_next[3] = (plan_y_source == Y_PRODUCT);
+  assign y_select_next[4] = (plan_y_source == Y_ONE);
+  assign y_select_next[5] = (plan_y_source == Y_COSINE_FACTOR);
+  assign y_select_next[6] = (plan_y_source == Y_SINE_FACTOR);
+
+  reg  [10:0] x_select;
+  reg  [6:0]  y_select;
+  reg         issue_negate;
+  reg         issue_first;
+  reg         issue;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      schedule <= 17'd0;
+      plan_x_source <= 3'd0;
+      plan_x_entry <= 4'd0;
+      plan_y_source <= 3'd0;
+      plan_flags <= 3'd0;
+      x_select <= 11'd0;
+      y_select <= 7'd0;
+      issue_negate <= 1'b0;
+      issue_first <= 1'b0;
+      issue <= 1'b0;
       measure_select <= 2'd0;
       determinant_step <= 1'b0;
       scale_step <= 1'b0;
     end else begin
-      schedule <= schedule_next;
+      plan_x_source <= next_x_source;
+      plan_x_entry <= next_x_entry;
+      plan_y_source <= next_y_source;
+      plan_flags <= next_flags;
+      x_select <= x_select_next;
+      y_select <= y_select_next;
+      {issue_negate, issue_first, issue} <= plan_flags;
       measure_select <= (step_next < 6'd4) ? step_next[1:0] : 2'd0;
       determinant_step <= (step_next == DETERMINANT_STEP);
-      scale_step <= (step_next == 6'd30) | (step_next == 6'd34) | (step_next == 6'd38);
+      scale_step <= (step_next == 6'd33) | (step_next == 6'd38) | (step_next == 6'd41);
     end
   end
-
-  assign {x_source, x_entry, y_source, y_entry, issue_negate, issue_first, issue} = schedule;
 
   // Find the shift of A
   reg [3:0] shift_a;
@@ -197,7 +289,7 @@ module rpe_solve (
   wire [5:0]  diagonal_length;
 
   // A negative diagonal entry counts as 0
-  assign diagonal_bits = (a11[28] ? 29'd0 : a11) | (a22[28] ? 29'd0 : a22) | (a33[28] ? 29'd0 : a33);
+  assign diagonal_bits = (a11_copy[28] ? 29'd0 : a11_copy) | (a22_copy[28] ? 29'd0 : a22_copy) | (a33_copy[28] ? 29'd0 : a33_copy);
 
   rpe_solve_bit_length #(
     .WIDTH  (30),
@@ -208,7 +300,7 @@ module rpe_solve (
   );
 
   always @(posedge gated_clk) begin
-    if (launch) begin
+    if (step == 6'd1) begin
       shift_a <= (diagonal_length > 6'd15) ? diagonal_length[3:0] - 4'd15 : 4'd0;
     end
   end
@@ -219,13 +311,13 @@ module rpe_solve (
   wire signed [15:0] x_scaled;
 
   always @(*) begin
-    case (x_entry)
-      E11:     x_matrix = a11;
-      E12:     x_matrix = a12;
-      E13:     x_matrix = a13;
-      E22:     x_matrix = a22;
-      E23:     x_matrix = a23;
-      default: x_matrix = a33;
+    case (plan_x_entry)
+      E11:     x_matrix = a11_copy;
+      E12:     x_matrix = a12_copy;
+      E13:     x_matrix = a13_copy;
+      E22:     x_matrix = a22_copy;
+      E23:     x_matrix = a23_copy;
+      default: x_matrix = a33_copy;
     endcase
   end
 
@@ -233,30 +325,36 @@ module rpe_solve (
   assign x_scaled = (x_shifted[28:15] == {14{x_shifted[15]}}) ? x_shifted[15:0] : {x_shifted[28], {15{~x_shifted[28]}}};
 
   // Scale the multiplier entry of A or b
-  reg  signed [44:0] y_input;
+  // The entry select and the shift are decoded along with the plan, a step
+  // before the entry is scaled.
   reg         [5:0]  rhs_length;
+  reg         [8:0]  y_entry_select;
+  reg                y_from_matrix;
+  reg         [4:0]  y_shift;
   wire        [4:0]  shift_b;
-  wire               y_from_matrix;
+  wire signed [44:0] y_input;
   wire signed [44:0] y_shifted;
   wire signed [23:0] y_scaled;
 
-  always @(*) begin
-    case (y_entry)
-      E11:     y_input = {{16{a11[28]}}, a11};
-      E12:     y_input = {{16{a12[28]}}, a12};
-      E13:     y_input = {{16{a13[28]}}, a13};
-      E22:     y_input = {{16{a22[28]}}, a22};
-      E23:     y_input = {{16{a23[28]}}, a23};
-      E33:     y_input = {{16{a33[28]}}, a33};
-      EB1:     y_input = b1;
-      EB2:     y_input = b2;
-      default: y_input = b3;
-    endcase
+  assign shift_b = (rhs_length > 6'd23) ? rhs_length[4:0] - 5'd23 : 5'd0;
+
+  always @(posedge gated_clk) begin
+    y_entry_select <= 9'd1 << next_y_entry;
+    y_from_matrix <= (next_y_entry < EB1);
+    y_shift <= (next_y_entry < EB1) ? {1'b0, shift_a} : shift_b;
   end
 
-  assign shift_b = (rhs_length > 6'd23) ? rhs_length[4:0] - 5'd23 : 5'd0;
-  assign y_from_matrix = (y_entry < EB1);
-  assign y_shifted = y_input >>> (y_from_matrix ? {1'b0, shift_a} : shift_b);
+  assign y_input = ({45{y_entry_select[E11]}} & {{16{a11_copy[28]}}, a11_copy}) |
+                   ({45{y_entry_select[E12]}} & {{16{a12_copy[28]}}, a12_copy}) |
+                   ({45{y_entry_select[E13]}} & {{16{a13_copy[28]}}, a13_copy}) |
+                   ({45{y_entry_select[E22]}} & {{16{a22_copy[28]}}, a22_copy}) |
+                   ({45{y_entry_select[E23]}} & {{16{a23_copy[28]}}, a23_copy}) |
+                   ({45{y_entry_select[E33]}} & {{16{a33_copy[28]}}, a33_copy}) |
+                   ({45{y_entry_select[EB1]}} & b1_copy) |
+                   ({45{y_entry_select[EB2]}} & b2_copy) |
+                   ({45{y_entry_select[EB3]}} & b3_copy);
+
+  assign y_shifted = y_input >>> y_shift;
   assign y_scaled = !y_from_matrix ? y_shifted[23:0] :
                     (y_shifted[44:15] == {30{y_shifted[15]}}) ? {{8{y_shifted[15]}}, y_shifted[15:0]} :
                     {{9{y_shifted[44]}}, {15{~y_shifted[44]}}};
@@ -272,55 +370,47 @@ module rpe_solve (
   reg signed [34:0] trace_square;
   reg        [13:0] theta_square_half;
 
+  reg  signed [39:0] shifted;
   wire signed [58:0] accumulator;
   wire        [16:0] reciprocal;
   wire signed [15:0] product_high;
-  wire signed [72:0] shift_output;
 
   assign product_high = accumulator[31:16];
 
+  // Register the scaled entries and the trace
+  reg signed [17:0] x_entry_value;
+  reg signed [23:0] y_entry_value;
+
+  always @(posedge gated_clk) begin
+    x_entry_value <= (plan_x_source == X_TRACE) ? trace : {{2{x_scaled[15]}}, x_scaled};
+    y_entry_value <= (plan_y_source == Y_TRACE) ? {{6{trace[17]}}, trace} : y_scaled;
+  end
+
   // Select the multiplicand
-  reg signed [31:0] x_cofactor;
-  reg signed [34:0] multiplicand;
+  wire signed [34:0] multiplicand;
 
-  always @(*) begin
-    case (x_entry)
-      E11:     x_cofactor = cofactor11;
-      E12:     x_cofactor = cofactor12;
-      E13:     x_cofactor = cofactor13;
-      E22:     x_cofactor = cofactor22;
-      E23:     x_cofactor = cofactor23;
-      default: x_cofactor = cofactor33;
-    endcase
-  end
-
-  always @(*) begin
-    case (x_source)
-      X_SCALED:       multiplicand = {{19{x_scaled[15]}}, x_scaled};
-      X_COFACTOR:     multiplicand = {{3{x_cofactor[31]}}, x_cofactor};
-      X_TRACE:        multiplicand = {{17{trace[17]}}, trace};
-      X_TRACE_SQUARE: multiplicand = trace_square;
-      X_RECIPROCAL:   multiplicand = {18'd0, reciprocal};
-      X_THETA:        multiplicand = {{19{theta[15]}}, theta};
-      default:        multiplicand = {{19{product_high[15]}}, product_high};
-    endcase
-  end
+  assign multiplicand = ({35{x_select[0]}} & {{17{x_entry_value[17]}}, x_entry_value}) |
+                        ({35{x_select[1]}} & {{3{cofactor11[31]}}, cofactor11}) |
+                        ({35{x_select[2]}} & {{3{cofactor12[31]}}, cofactor12}) |
+                        ({35{x_select[3]}} & {{3{cofactor13[31]}}, cofactor13}) |
+                        ({35{x_select[4]}} & {{3{cofactor22[31]}}, cofactor22}) |
+                        ({35{x_select[5]}} & {{3{cofactor23[31]}}, cofactor23}) |
+                        ({35{x_select[6]}} & {{3{cofactor33[31]}}, cofactor33}) |
+                        ({35{x_select[7]}} & trace_square) |
+                        ({35{x_select[8]}} & {18'd0, reciprocal}) |
+                        ({35{x_select[9]}} & {{19{theta[15]}}, theta}) |
+                        ({35{x_select[10]}} & {{19{product_high[15]}}, product_high});
 
   // Select the multiplier
-  reg signed [23:0] multiplier;
+  wire signed [23:0] multiplier;
 
-  always @(*) begin
-    case (y_source)
-      Y_SCALED:        multiplier = y_scaled;
-      Y_ONE:           multiplier = 24'sd1;
-      Y_TRACE:         multiplier = {{6{trace[17]}}, trace};
-      Y_NUMERATOR:     multiplier = shift_output[23:0];
-      Y_THETA:         multiplier = {{8{theta[15]}}, theta};
-      Y_PRODUCT:       multiplier = {{8{product_high[15]}}, product_high};
-      Y_COSINE_FACTOR: multiplier = 24'sd2731;
-      default:         multiplier = 24'sd10923;
-    endcase
-  end
+  assign multiplier = ({24{y_select[0]}} & y_entry_value) |
+                      ({24{y_select[1]}} & shifted[23:0]) |
+                      ({24{y_select[2]}} & {{8{theta[15]}}, theta}) |
+                      ({24{y_select[3]}} & {{8{product_high[15]}}, product_high}) |
+                      ({24{y_select[4]}} & 24'sd1) |
+                      ({24{y_select[5]}} & 24'sd2731) |
+                      ({24{y_select[6]}} & 24'sd10923);
 
   // Shared multiplier and accumulator
   rpe_solve_mac u_mac (
@@ -336,28 +426,28 @@ module rpe_solve (
 
   // Store the cofactors and the trace terms
   always @(posedge gated_clk) begin
-    if (step == 6'd6) begin
+    if (step == 6'd8) begin
       trace <= accumulator[17:0];
     end
-    if (step == 6'd8) begin
+    if (step == 6'd10) begin
       cofactor11 <= accumulator[31:0];
     end
-    if (step == 6'd10) begin
+    if (step == 6'd12) begin
       cofactor12 <= accumulator[31:0];
     end
-    if (step == 6'd12) begin
+    if (step == 6'd14) begin
       cofactor13 <= accumulator[31:0];
     end
-    if (step == 6'd13) begin
+    if (step == 6'd15) begin
       trace_square <= accumulator[34:0];
     end
-    if (step == 6'd19) begin
+    if (step == 6'd21) begin
       cofactor23 <= accumulator[31:0];
     end
-    if (step == 6'd21) begin
+    if (step == 6'd23) begin
       cofactor33 <= accumulator[31:0];
     end
-    if (step == 6'd23) begin
+    if (step == 6'd25) begin
       cofactor22 <= accumulator[31:0];
     end
   end
@@ -371,9 +461,9 @@ module rpe_solve (
 
   always @(*) begin
     case (measure_select)
-      2'd1:    measure_input = {{12{b1[44]}}, b1};
-      2'd2:    measure_input = {{12{b2[44]}}, b2};
-      2'd3:    measure_input = {{12{b3[44]}}, b3};
+      2'd1:    measure_input = {{12{b1_copy[44]}}, b1_copy};
+      2'd2:    measure_input = {{12{b2_copy[44]}}, b2_copy};
+      2'd3:    measure_input = {{12{b3_copy[44]}}, b3_copy};
       default: measure_input = accumulator[56:0];
     endcase
   end
@@ -393,7 +483,7 @@ module rpe_solve (
     if (((step == 6'd2) | (step == 6'd3)) & (measure_length[5:0] > rhs_length)) begin
       rhs_length <= measure_length[5:0];
     end
-    if ((step == 6'd16) | (step == 6'd26) | (step == 6'd29) | (step == 6'd33)) begin
+    if ((step == 6'd18) | (step == 6'd28) | (step == 6'd31) | (step == 6'd36)) begin
       sum_value <= accumulator[56:0];
       sum_length <= measure_length[5:0];
     end
@@ -411,7 +501,9 @@ module rpe_solve (
 
   // Share one right shifter between normalizing and scaling
   // Appending 16 zero bits lets the right shift also cover the left shift of
-  // a determinant shorter than 16 bits.
+  // a determinant shorter than 16 bits. The result is registered, and the
+  // reciprocal and the multiplier take the normalized determinant and the
+  // numerators from the register a step later.
   reg signed [7:0] exponent_base;
   reg signed [7:0] exponent;
 
@@ -420,6 +512,7 @@ module rpe_solve (
   wire signed [39:0] limited_product;
   wire [5:0]         shift_amount;
   wire signed [72:0] shift_input;
+  wire signed [72:0] shift_output;
 
   assign numerator_excess = (sum_length > 6'd23) ? sum_length - 6'd23 : 6'd0;
   assign shift_amount = scale_step ? scale_amount : determinant_step ? sum_length : numerator_excess + 6'd16;
@@ -430,16 +523,16 @@ module rpe_solve (
     if (determinant_step) begin
       exponent_base <= {2'b00, sum_length} + 8'sd17 + {4'd0, shift_a} - {3'd0, shift_b};
     end
-    if ((step == 6'd27) | (step == 6'd31) | (step == 6'd35)) begin
+    if ((step == 6'd30) | (step == 6'd35) | (step == 6'd38)) begin
       exponent <= exponent_base - {2'b00, numerator_excess};
     end
   end
 
   rpe_solve_reciprocal u_reciprocal (
     .clk        (gated_clk),
-    .load       (determinant_step),
-    .run        ((step > 6'd17) & (step < 6'd27)),
-    .divisor    (shift_output[15:0]),
+    .load       (step == 6'd20),
+    .run        ((step > 6'd20) & (step < 6'd30)),
+    .divisor    (shifted[15:0]),
     .reciprocal (reciprocal)
   );
 
@@ -448,8 +541,6 @@ module rpe_solve (
   // A left shift past 19 places saturates any nonzero product, so the product
   // is first limited to 20 bits. Shifting its complement with ones below
   // gives -(p >> k) - 1, which leaves an increment for the next stage.
-  reg signed [39:0] complement;
-
   wire signed [39:0] product;
   wire signed [8:0]  scale_offset;
 
@@ -460,26 +551,26 @@ module rpe_solve (
   assign scale_amount = scale_offset[8] ? 6'd0 : (scale_offset > 9'sd59) ? 6'd59 : scale_offset[5:0];
 
   always @(posedge gated_clk) begin
-    complement <= shift_output[39:0];
+    shifted <= shift_output[39:0];
   end
 
   // Increment and saturate the steps
   wire [17:0] step_wide;
   wire [15:0] step_narrow;
 
-  assign step_wide = (complement[39:17] != {23{complement[17]}}) ? {complement[39], {17{~complement[39]}}} :
-                     (complement[17:0] == 18'h1ffff) ? 18'h1ffff : complement[17:0] + 18'd1;
-  assign step_narrow = (complement[39:15] != {25{complement[15]}}) ? {complement[39], {15{~complement[39]}}} :
-                       (complement[15:0] == 16'h7fff) ? 16'h7fff : complement[15:0] + 16'd1;
+  assign step_wide = (shifted[39:17] != {23{shifted[17]}}) ? {shifted[39], {17{~shifted[39]}}} :
+                     (shifted[17:0] == 18'h1ffff) ? 18'h1ffff : shifted[17:0] + 18'd1;
+  assign step_narrow = (shifted[39:15] != {25{shifted[15]}}) ? {shifted[39], {15{~shifted[39]}}} :
+                       (shifted[15:0] == 16'h7fff) ? 16'h7fff : shifted[15:0] + 16'd1;
 
   always @(posedge gated_clk) begin
-    if (step == 6'd31) begin
+    if (step == 6'd34) begin
       step_x3 <= singular ? 16'sd0 : step_narrow;
     end
-    if (step == 6'd35) begin
+    if (step == 6'd39) begin
       step_x1 <= singular ? 18'sd0 : step_wide;
     end
-    if (step == 6'd39) begin
+    if (step == 6'd42) begin
       step_x2 <= singular ? 18'sd0 : step_wide;
     end
   end
@@ -490,14 +581,14 @@ module rpe_solve (
   wire signed [20:0] tz_sum;
   wire signed [16:0] theta_sum;
 
-  assign ty_sum = {ty_in[19], ty_in} + {{3{step_x1[17]}}, step_x1};
-  assign tz_sum = {tz_in[19], tz_in} + {{3{step_x2[17]}}, step_x2};
-  assign theta_sum = {theta_in[15], theta_in} + {step_x3[15], step_x3};
+  assign ty_sum = {ty_copy[19], ty_copy} + {{3{step_x1[17]}}, step_x1};
+  assign tz_sum = {tz_copy[19], tz_copy} + {{3{step_x2[17]}}, step_x2};
+  assign theta_sum = {theta_copy[15], theta_copy} + {step_x3[15], step_x3};
 
   always @(posedge gated_clk) begin
-    if (step == 6'd32) begin
+    if (step == 6'd35) begin
       if (singular) begin
-        theta <= theta_in;
+        theta <= theta_copy;
       end else if (theta_sum > 17'sd16384) begin
         theta <= 16'sd16384;
       end else if (theta_sum < -17'sd16384) begin
@@ -506,10 +597,10 @@ module rpe_solve (
         theta <= theta_sum[15:0];
       end
     end
-    if (step == 6'd36) begin
+    if (step == 6'd40) begin
       ty <= (ty_sum[20] == ty_sum[19]) ? ty_sum[19:0] : {ty_sum[20], {19{~ty_sum[20]}}};
     end
-    if (step == 6'd40) begin
+    if (step == 6'd43) begin
       tz <= (tz_sum[20] == tz_sum[19]) ? tz_sum[19:0] : {tz_sum[20], {19{~tz_sum[20]}}};
     end
   end
@@ -524,13 +615,13 @@ module rpe_solve (
   assign sine_sum = {{2{theta[15]}}, theta} - {{2{product_high[15]}}, product_high} + 18'sd2;
 
   always @(posedge gated_clk) begin
-    if (step == 6'd36) begin
+    if (step == 6'd39) begin
       theta_square_half <= accumulator[30:17];
     end
-    if (step == 6'd42) begin
+    if (step == 6'd45) begin
       cos_out <= cosine_sum[17:2];
     end
-    if (step == 6'd43) begin
+    if (step == 6'd46) begin
       sin_out <= sine_sum[17:2];
     end
   end

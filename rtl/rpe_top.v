@@ -34,7 +34,7 @@ module rpe_top #(
 );
 
   // Longest fit plus calibration latency that the units allow
-  localparam [5:0] PIPE_CYCLES = 6'd34;
+  localparam [5:0] PIPE_CYCLES = 6'd35;
 
   // Resets
   wire sram_rst_n;
