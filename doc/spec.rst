@@ -578,6 +578,11 @@ eight result words                                             10
 total, against 2,100                                           2,020
 ============================================================== ========
 
+The table is the plan's worst case. The RTL takes 21 cycles from a column to
+its point written (stripe input 2, fit 6, calibration 11, point buffer 2),
+203 cycles for each iteration (solve and pose update 47, lane drain 13) and
+539 for the last pass.
+
 The lanes are busy for about 1,980 cycles of each profile, so the engine
 sustains one profile per 2,048 cycles with the stripe offered every cycle. The
 testbench's workload run prints ``FIGURE profile_cycles N``, the longest
@@ -601,7 +606,7 @@ Level        Cells (estimate) Largest parts
 rpe_top      36,000           solver (about 10,000, most of it the shared 35x24
                               multiplier), six exact calibration interpolators
                               (about 11,000), ring node and crossings (2,400)
-rpe_lane     23,000           17 products per point, ten-stage pipeline, exact
+rpe_lane     23,000           17 products per point, twelve-stage pipeline, exact
                               accumulators
 total        82,000           with both lanes
 ============ ================ ===================================================

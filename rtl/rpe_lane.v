@@ -34,9 +34,9 @@ module rpe_lane (
   output wire [15:0] tw_rdata
 );
 
-  // The last point reaches the accumulators 9 cycles after pass_end at the
-  // earliest. Starting the count at 7 makes bit 4 mark the ten transfer cycles.
-  localparam [4:0] DRAIN_START = 5'd7;
+  // The sums of the last point are complete 11 cycles after pass_end at the
+  // earliest. Starting the count at 5 makes bit 4 mark the ten transfer cycles.
+  localparam [4:0] DRAIN_START = 5'd5;
   localparam [4:0] LAST_WORD = 5'd25;
 
   reg        pass_open;
@@ -55,6 +55,8 @@ module rpe_lane (
   wire [63:0] sram_dout;
   wire [15:0] normal_y;
   wire [15:0] normal_z;
+  wire [15:0] tree_normal_y;
+  wire [15:0] tree_normal_z;
   wire [23:0] offset;
   wire [1:0]  region;
   wire        valid_s6;
@@ -72,20 +74,24 @@ module rpe_lane (
   wire [15:0] normal_z_s8;
   wire [15:0] residual_s8;
   wire [17:0] slope_s8;
-  wire        inlier_s9;
-  wire [14:0] magnitude_s9;
-  wire [14:0] a11_s9;
-  wire [15:0] a12_s9;
-  wire [17:0] a13_s9;
-  wire [14:0] a22_s9;
-  wire [17:0] a23_s9;
-  wire [18:0] a33_s9;
-  wire [38:0] b1_sum_s9;
-  wire [38:0] b1_carry_s9;
-  wire [38:0] b2_sum_s9;
-  wire [38:0] b2_carry_s9;
-  wire [40:0] b3_sum_s9;
-  wire [40:0] b3_carry_s9;
+  wire [7:0]  h1_s8;
+  wire [7:0]  h2_s8;
+  wire [9:0]  h3_s8;
+  wire [15:0] magnitude_s9;
+  wire        inlier_s10;
+  wire [14:0] magnitude_s10;
+  wire [14:0] a11_s10;
+  wire [15:0] a12_s10;
+  wire [17:0] a13_s10;
+  wire [14:0] a22_s10;
+  wire [17:0] a23_s10;
+  wire [18:0] a33_s10;
+  wire [38:0] b1_sum_s10;
+  wire [38:0] b1_carry_s10;
+  wire [38:0] b2_sum_s10;
+  wire [38:0] b2_carry_s10;
+  wire [40:0] b3_sum_s10;
+  wire [40:0] b3_carry_s10;
 
   // Leave the scan chains to the flow
   assign scan_out = 2'b00;
@@ -163,29 +169,31 @@ module rpe_lane (
   );
 
   rpe_lane_access u_access (
-    .clk         (clk),
-    .gated_clk   (gated_clk),
-    .rst_n       (rst_n),
-    .sram_rst_n  (sram_rst_n),
-    .tw_valid    (tw_valid),
-    .tw_write    (tw_write),
-    .tw_part     (tw_part),
-    .tw_addr     (tw_addr),
-    .tw_data     (tw_data),
-    .tw_rdata    (tw_rdata),
-    .read_valid  (read_valid),
-    .read_index  (read_index),
-    .access_busy (access_busy),
-    .sram_men    (sram_men),
-    .sram_wen    (sram_wen),
-    .sram_ren    (sram_ren),
-    .sram_addr   (sram_addr),
-    .sram_din    (sram_din),
-    .sram_dout   (sram_dout),
-    .normal_y    (normal_y),
-    .normal_z    (normal_z),
-    .offset      (offset),
-    .region      (region)
+    .clk           (clk),
+    .gated_clk     (gated_clk),
+    .rst_n         (rst_n),
+    .sram_rst_n    (sram_rst_n),
+    .tw_valid      (tw_valid),
+    .tw_write      (tw_write),
+    .tw_part       (tw_part),
+    .tw_addr       (tw_addr),
+    .tw_data       (tw_data),
+    .tw_rdata      (tw_rdata),
+    .read_valid    (read_valid),
+    .read_index    (read_index),
+    .access_busy   (access_busy),
+    .sram_men      (sram_men),
+    .sram_wen      (sram_wen),
+    .sram_ren      (sram_ren),
+    .sram_addr     (sram_addr),
+    .sram_din      (sram_din),
+    .sram_dout     (sram_dout),
+    .normal_y      (normal_y),
+    .normal_z      (normal_z),
+    .tree_normal_y (tree_normal_y),
+    .tree_normal_z (tree_normal_z),
+    .offset        (offset),
+    .region        (region)
   );
 
   rpe_sram_256x64 u_table (
@@ -200,64 +208,75 @@ module rpe_lane (
   );
 
   rpe_lane_residual u_residual (
-    .clk         (gated_clk),
-    .rst_n       (rst_n),
-    .valid_s6    (valid_s6),
-    .usable_s6   (usable_s6),
-    .column_s6   (column_s6),
-    .yp_s6       (yp_s6),
-    .zp_s6       (zp_s6),
-    .yr_s6       (yr_s6),
-    .zr_s6       (zr_s6),
-    .normal_y    (normal_y),
-    .normal_z    (normal_z),
-    .offset      (offset),
-    .region      (region),
-    .valid_s8    (valid_s8),
-    .usable_s8   (usable_s8),
-    .column_s8   (column_s8),
-    .region_s8   (region_s8),
-    .normal_y_s8 (normal_y_s8),
-    .normal_z_s8 (normal_z_s8),
-    .residual_s8 (residual_s8),
-    .slope_s8    (slope_s8)
+    .clk           (gated_clk),
+    .rst_n         (rst_n),
+    .valid_s6      (valid_s6),
+    .usable_s6     (usable_s6),
+    .column_s6     (column_s6),
+    .yp_s6         (yp_s6),
+    .zp_s6         (zp_s6),
+    .yr_s6         (yr_s6),
+    .zr_s6         (zr_s6),
+    .normal_y      (normal_y),
+    .normal_z      (normal_z),
+    .tree_normal_y (tree_normal_y),
+    .tree_normal_z (tree_normal_z),
+    .offset        (offset),
+    .region        (region),
+    .valid_s8      (valid_s8),
+    .usable_s8     (usable_s8),
+    .column_s8     (column_s8),
+    .region_s8     (region_s8),
+    .normal_y_s8   (normal_y_s8),
+    .normal_z_s8   (normal_z_s8),
+    .residual_s8   (residual_s8),
+    .slope_s8      (slope_s8),
+    .h1_s8         (h1_s8),
+    .h2_s8         (h2_s8),
+    .h3_s8         (h3_s8)
   );
 
   rpe_lane_weight u_weight (
-    .clk          (gated_clk),
-    .rst_n        (rst_n),
-    .pass_thresh  (pass_thresh),
-    .valid_s8     (valid_s8),
-    .usable_s8    (usable_s8),
-    .region_s8    (region_s8),
-    .normal_y_s8  (normal_y_s8),
-    .normal_z_s8  (normal_z_s8),
-    .residual_s8  (residual_s8),
-    .slope_s8     (slope_s8),
-    .inlier_s9    (inlier_s9),
-    .magnitude_s9 (magnitude_s9),
-    .a11_s9       (a11_s9),
-    .a12_s9       (a12_s9),
-    .a13_s9       (a13_s9),
-    .a22_s9       (a22_s9),
-    .a23_s9       (a23_s9),
-    .a33_s9       (a33_s9),
-    .b1_sum_s9    (b1_sum_s9),
-    .b1_carry_s9  (b1_carry_s9),
-    .b2_sum_s9    (b2_sum_s9),
-    .b2_carry_s9  (b2_carry_s9),
-    .b3_sum_s9    (b3_sum_s9),
-    .b3_carry_s9  (b3_carry_s9)
+    .clk           (gated_clk),
+    .rst_n         (rst_n),
+    .pass_thresh   (pass_thresh),
+    .valid_s8      (valid_s8),
+    .usable_s8     (usable_s8),
+    .region_s8     (region_s8),
+    .normal_y_s8   (normal_y_s8),
+    .normal_z_s8   (normal_z_s8),
+    .residual_s8   (residual_s8),
+    .slope_s8      (slope_s8),
+    .h1_s8         (h1_s8),
+    .h2_s8         (h2_s8),
+    .h3_s8         (h3_s8),
+    .magnitude_s9  (magnitude_s9),
+    .inlier_s10    (inlier_s10),
+    .magnitude_s10 (magnitude_s10),
+    .a11_s10       (a11_s10),
+    .a12_s10       (a12_s10),
+    .a13_s10       (a13_s10),
+    .a22_s10       (a22_s10),
+    .a23_s10       (a23_s10),
+    .a33_s10       (a33_s10),
+    .b1_sum_s10    (b1_sum_s10),
+    .b1_carry_s10  (b1_carry_s10),
+    .b2_sum_s10    (b2_sum_s10),
+    .b2_carry_s10  (b2_carry_s10),
+    .b3_sum_s10    (b3_sum_s10),
+    .b3_carry_s10  (b3_carry_s10)
   );
 
   rpe_lane_wear u_wear (
     .clk            (gated_clk),
+    .rst_n          (rst_n),
     .pass_start     (pass_start),
     .valid_s8       (valid_s8),
     .usable_s8      (usable_s8),
     .column_s8      (column_s8),
     .region_s8      (region_s8),
-    .residual_s8    (residual_s8),
+    .negative_s8    (residual_s8[15]),
+    .magnitude_s9   (magnitude_s9),
     .wear_head      (wear_head),
     .wear_head_col  (wear_head_col),
     .wear_gauge     (wear_gauge),
@@ -265,26 +284,26 @@ module rpe_lane (
   );
 
   rpe_lane_accumulate u_accumulate (
-    .clk          (gated_clk),
-    .pass_start   (pass_start),
-    .clamp_hit    (clamp_hit),
-    .inlier_s9    (inlier_s9),
-    .magnitude_s9 (magnitude_s9),
-    .a11_s9       (a11_s9),
-    .a12_s9       (a12_s9),
-    .a13_s9       (a13_s9),
-    .a22_s9       (a22_s9),
-    .a23_s9       (a23_s9),
-    .a33_s9       (a33_s9),
-    .b1_sum_s9    (b1_sum_s9),
-    .b1_carry_s9  (b1_carry_s9),
-    .b2_sum_s9    (b2_sum_s9),
-    .b2_carry_s9  (b2_carry_s9),
-    .b3_sum_s9    (b3_sum_s9),
-    .b3_carry_s9  (b3_carry_s9),
-    .word_load    (sequence_count[4]),
-    .word_index   (sequence_count[3:0]),
-    .acc_data     (acc_data)
+    .clk           (gated_clk),
+    .pass_start    (pass_start),
+    .clamp_hit     (clamp_hit),
+    .inlier_s10    (inlier_s10),
+    .magnitude_s10 (magnitude_s10),
+    .a11_s10       (a11_s10),
+    .a12_s10       (a12_s10),
+    .a13_s10       (a13_s10),
+    .a22_s10       (a22_s10),
+    .a23_s10       (a23_s10),
+    .a33_s10       (a33_s10),
+    .b1_sum_s10    (b1_sum_s10),
+    .b1_carry_s10  (b1_carry_s10),
+    .b2_sum_s10    (b2_sum_s10),
+    .b2_carry_s10  (b2_carry_s10),
+    .b3_sum_s10    (b3_sum_s10),
+    .b3_carry_s10  (b3_carry_s10),
+    .word_load     (sequence_count[4]),
+    .word_index    (sequence_count[3:0]),
+    .acc_data      (acc_data)
   );
 
 endmodule

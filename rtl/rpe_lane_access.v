@@ -22,6 +22,8 @@ module rpe_lane_access (
   input  wire [63:0] sram_dout,
   output wire [15:0] normal_y,
   output wire [15:0] normal_z,
+  output wire [15:0] tree_normal_y,
+  output wire [15:0] tree_normal_z,
   output wire [23:0] offset,
   output wire [1:0]  region
 );
@@ -33,6 +35,7 @@ module rpe_lane_access (
   reg [1:0]  part_s2;
   reg [1:0]  part_select;
   reg [63:0] table_word;
+  reg [31:0] tree_normals;
 
   wire port_write = tw_valid && tw_write;
   wire port_read = tw_valid && !tw_write;
@@ -93,6 +96,16 @@ module rpe_lane_access (
   assign normal_z = table_word[31:16];
   assign offset = table_word[55:32];
   assign region = table_word[57:56];
+
+  // Capture the normals again for the residual tree, so table_word keeps a
+  // light load. The copy is stored inverted because synthesis merges flops
+  // that capture the same signal.
+  always @(posedge gated_clk) begin
+    tree_normals <= ~sram_dout[31:0];
+  end
+
+  assign tree_normal_y = ~tree_normals[15:0];
+  assign tree_normal_z = ~tree_normals[31:16];
 
   // Select the read part when its word is captured
   always @(posedge gated_clk) begin

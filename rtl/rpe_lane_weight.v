@@ -11,23 +11,46 @@ module rpe_lane_weight (
   input  wire [15:0] normal_z_s8,
   input  wire [15:0] residual_s8,
   input  wire [17:0] slope_s8,
-  output reg         inlier_s9,
-  output reg  [14:0] magnitude_s9,
-  output reg  [14:0] a11_s9,
-  output reg  [15:0] a12_s9,
-  output reg  [17:0] a13_s9,
-  output reg  [14:0] a22_s9,
-  output reg  [17:0] a23_s9,
-  output reg  [18:0] a33_s9,
-  output reg  [38:0] b1_sum_s9,
-  output reg  [38:0] b1_carry_s9,
-  output reg  [38:0] b2_sum_s9,
-  output reg  [38:0] b2_carry_s9,
-  output reg  [40:0] b3_sum_s9,
-  output reg  [40:0] b3_carry_s9
+  input  wire [7:0]  h1_s8,
+  input  wire [7:0]  h2_s8,
+  input  wire [9:0]  h3_s8,
+  output reg  [15:0] magnitude_s9,
+  output reg         inlier_s10,
+  output reg  [14:0] magnitude_s10,
+  output reg  [14:0] a11_s10,
+  output reg  [15:0] a12_s10,
+  output reg  [17:0] a13_s10,
+  output reg  [14:0] a22_s10,
+  output reg  [17:0] a23_s10,
+  output reg  [18:0] a33_s10,
+  output reg  [38:0] b1_sum_s10,
+  output reg  [38:0] b1_carry_s10,
+  output reg  [38:0] b2_sum_s10,
+  output reg  [38:0] b2_carry_s10,
+  output reg  [40:0] b3_sum_s10,
+  output reg  [40:0] b3_carry_s10
 );
 
   reg [12:0] threshold;
+  reg        inlier_s9;
+  reg        weight_half_s9;
+  reg        weight_quarter_s9;
+  reg [14:0] a11_sum_s9;
+  reg [14:1] a11_carry_s9;
+  reg [15:0] a12_sum_s9;
+  reg [15:1] a12_carry_s9;
+  reg [17:0] a13_sum_s9;
+  reg [17:1] a13_carry_s9;
+  reg [14:0] a22_sum_s9;
+  reg [14:1] a22_carry_s9;
+  reg [17:0] a23_sum_s9;
+  reg [17:1] a23_carry_s9;
+  reg [18:0] a33_sum_s9;
+  reg [18:1] a33_carry_s9;
+  reg [15:0] residual_s9;
+  reg [15:0] normal_y_s9;
+  reg [15:0] normal_z_s9;
+  reg [17:0] slope_s9;
 
   // Capture the robust threshold
   always @(posedge clk) begin
@@ -44,27 +67,25 @@ module rpe_lane_weight (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inlier_s9 <= 1'b0;
+      inlier_s10 <= 1'b0;
     end else begin
       inlier_s9 <= inlier;
+      inlier_s10 <= inlier_s9;
     end
   end
 
-  // Select the weight shift
-  wire weight_half = below_2t && !below_1t;
-  wire weight_quarter = !below_2t;
-
-  // Keep 15 bits of the magnitude, enough for every inlier
+  // Register the weight shift, so only flops drive its wide fanout
   always @(posedge clk) begin
-    magnitude_s9 <= magnitude[14:0];
+    weight_half_s9 <= below_2t && !below_1t;
+    weight_quarter_s9 <= !below_2t;
   end
 
-  // Round h(g) to nearest, held below the top of its range
-  wire [8:0] h1_round = {normal_y_s8[15], normal_y_s8[15:8]} + {8'd0, normal_y_s8[7]};
-  wire [8:0] h2_round = {normal_z_s8[15], normal_z_s8[15:8]} + {8'd0, normal_z_s8[7]};
-  wire [10:0] h3_round = {slope_s8[17], slope_s8[17:8]} + {10'd0, slope_s8[7]};
-  wire [7:0] h1 = (h1_round == 9'h080) ? 8'h7f : h1_round[7:0];
-  wire [7:0] h2 = (h2_round == 9'h080) ? 8'h7f : h2_round[7:0];
-  wire [9:0] h3 = (h3_round == 11'h200) ? 10'h1ff : h3_round[9:0];
+  // Keep the magnitude for the sums and the wear
+  always @(posedge clk) begin
+    magnitude_s9 <= magnitude;
+  end
+
+  // Encode h(g)
   wire [3:0] h1_one;
   wire [3:0] h1_two;
   wire [3:0] h1_negative;
@@ -76,21 +97,21 @@ module rpe_lane_weight (
   wire [4:0] h3_negative;
 
   rpe_lane_booth_encode #(.DIGITS(4)) u_h1_digits (
-    .multiplier (h1),
+    .multiplier (h1_s8),
     .one        (h1_one),
     .two        (h1_two),
     .negative   (h1_negative)
   );
 
   rpe_lane_booth_encode #(.DIGITS(4)) u_h2_digits (
-    .multiplier (h2),
+    .multiplier (h2_s8),
     .one        (h2_one),
     .two        (h2_two),
     .negative   (h2_negative)
   );
 
   rpe_lane_booth_encode #(.DIGITS(5)) u_h3_digits (
-    .multiplier (h3),
+    .multiplier (h3_s8),
     .one        (h3_one),
     .two        (h3_two),
     .negative   (h3_negative)
@@ -105,7 +126,7 @@ module rpe_lane_weight (
   wire [6*19-1:0] a33_rows;
 
   rpe_lane_booth #(.MULTIPLICAND_WIDTH(8), .DIGITS(4), .WIDTH(15)) u_a11 (
-    .multiplicand (h1),
+    .multiplicand (h1_s8),
     .one          (h1_one),
     .two          (h1_two),
     .negative     (h1_negative),
@@ -113,7 +134,7 @@ module rpe_lane_weight (
   );
 
   rpe_lane_booth #(.MULTIPLICAND_WIDTH(8), .DIGITS(4), .WIDTH(16)) u_a12 (
-    .multiplicand (h2),
+    .multiplicand (h2_s8),
     .one          (h1_one),
     .two          (h1_two),
     .negative     (h1_negative),
@@ -121,7 +142,7 @@ module rpe_lane_weight (
   );
 
   rpe_lane_booth #(.MULTIPLICAND_WIDTH(10), .DIGITS(4), .WIDTH(18)) u_a13 (
-    .multiplicand (h3),
+    .multiplicand (h3_s8),
     .one          (h1_one),
     .two          (h1_two),
     .negative     (h1_negative),
@@ -129,7 +150,7 @@ module rpe_lane_weight (
   );
 
   rpe_lane_booth #(.MULTIPLICAND_WIDTH(8), .DIGITS(4), .WIDTH(15)) u_a22 (
-    .multiplicand (h2),
+    .multiplicand (h2_s8),
     .one          (h2_one),
     .two          (h2_two),
     .negative     (h2_negative),
@@ -137,7 +158,7 @@ module rpe_lane_weight (
   );
 
   rpe_lane_booth #(.MULTIPLICAND_WIDTH(10), .DIGITS(4), .WIDTH(18)) u_a23 (
-    .multiplicand (h3),
+    .multiplicand (h3_s8),
     .one          (h2_one),
     .two          (h2_two),
     .negative     (h2_negative),
@@ -145,7 +166,7 @@ module rpe_lane_weight (
   );
 
   rpe_lane_booth #(.MULTIPLICAND_WIDTH(10), .DIGITS(5), .WIDTH(19)) u_a33 (
-    .multiplicand (h3),
+    .multiplicand (h3_s8),
     .one          (h3_one),
     .two          (h3_two),
     .negative     (h3_negative),
@@ -201,36 +222,74 @@ module rpe_lane_weight (
     .carry (a33_carry)
   );
 
-  wire [14:0] a11_product = a11_sum + {a11_carry, 1'b0};
-  wire [15:0] a12_product = a12_sum + {a12_carry, 1'b0};
-  wire [17:0] a13_product = a13_sum + {a13_carry, 1'b0};
-  wire [14:0] a22_product = a22_sum + {a22_carry, 1'b0};
-  wire [17:0] a23_product = a23_sum + {a23_carry, 1'b0};
-  wire [18:0] a33_product = a33_sum + {a33_carry, 1'b0};
-
-  // Weight the normal-matrix products
+  // Hold the products as sum and carry
   always @(posedge clk) begin
-    if (weight_quarter) begin
-      a11_s9 <= {2'd0, a11_product[14:2]};
-      a12_s9 <= {{2{a12_product[15]}}, a12_product[15:2]};
-      a13_s9 <= {{2{a13_product[17]}}, a13_product[17:2]};
-      a22_s9 <= {2'd0, a22_product[14:2]};
-      a23_s9 <= {{2{a23_product[17]}}, a23_product[17:2]};
-      a33_s9 <= {2'd0, a33_product[18:2]};
-    end else if (weight_half) begin
-      a11_s9 <= {1'b0, a11_product[14:1]};
-      a12_s9 <= {a12_product[15], a12_product[15:1]};
-      a13_s9 <= {a13_product[17], a13_product[17:1]};
-      a22_s9 <= {1'b0, a22_product[14:1]};
-      a23_s9 <= {a23_product[17], a23_product[17:1]};
-      a33_s9 <= {1'b0, a33_product[18:1]};
+    a11_sum_s9 <= a11_sum;
+    a11_carry_s9 <= a11_carry;
+    a12_sum_s9 <= a12_sum;
+    a12_carry_s9 <= a12_carry;
+    a13_sum_s9 <= a13_sum;
+    a13_carry_s9 <= a13_carry;
+    a22_sum_s9 <= a22_sum;
+    a22_carry_s9 <= a22_carry;
+    a23_sum_s9 <= a23_sum;
+    a23_carry_s9 <= a23_carry;
+    a33_sum_s9 <= a33_sum;
+    a33_carry_s9 <= a33_carry;
+  end
+
+  // Hold the operands of g * r for a stage
+  always @(posedge clk) begin
+    residual_s9 <= residual_s8;
+    normal_y_s9 <= normal_y_s8;
+    normal_z_s9 <= normal_z_s8;
+    slope_s9 <= slope_s8;
+  end
+
+  // Add the normal-matrix products
+  wire [14:0] a11_product = a11_sum_s9 + {a11_carry_s9, 1'b0};
+  wire [15:0] a12_product = a12_sum_s9 + {a12_carry_s9, 1'b0};
+  wire [17:0] a13_product = a13_sum_s9 + {a13_carry_s9, 1'b0};
+  wire [14:0] a22_product = a22_sum_s9 + {a22_carry_s9, 1'b0};
+  wire [17:0] a23_product = a23_sum_s9 + {a23_carry_s9, 1'b0};
+  wire [18:0] a33_product = a33_sum_s9 + {a33_carry_s9, 1'b0};
+
+  // Keep 15 bits of the magnitude, enough for every inlier
+  always @(posedge clk) begin
+    magnitude_s10 <= inlier_s9 ? magnitude_s9[14:0] : 15'd0;
+  end
+
+  // Weight the products and clear them for an outlier, so the accumulators
+  // can add on every cycle
+  always @(posedge clk) begin
+    if (!inlier_s9) begin
+      a11_s10 <= 15'd0;
+      a12_s10 <= 16'd0;
+      a13_s10 <= 18'd0;
+      a22_s10 <= 15'd0;
+      a23_s10 <= 18'd0;
+      a33_s10 <= 19'd0;
+    end else if (weight_quarter_s9) begin
+      a11_s10 <= {2'd0, a11_product[14:2]};
+      a12_s10 <= {{2{a12_product[15]}}, a12_product[15:2]};
+      a13_s10 <= {{2{a13_product[17]}}, a13_product[17:2]};
+      a22_s10 <= {2'd0, a22_product[14:2]};
+      a23_s10 <= {{2{a23_product[17]}}, a23_product[17:2]};
+      a33_s10 <= {2'd0, a33_product[18:2]};
+    end else if (weight_half_s9) begin
+      a11_s10 <= {1'b0, a11_product[14:1]};
+      a12_s10 <= {a12_product[15], a12_product[15:1]};
+      a13_s10 <= {a13_product[17], a13_product[17:1]};
+      a22_s10 <= {1'b0, a22_product[14:1]};
+      a23_s10 <= {a23_product[17], a23_product[17:1]};
+      a33_s10 <= {1'b0, a33_product[18:1]};
     end else begin
-      a11_s9 <= a11_product;
-      a12_s9 <= a12_product;
-      a13_s9 <= a13_product;
-      a22_s9 <= a22_product;
-      a23_s9 <= a23_product;
-      a33_s9 <= a33_product;
+      a11_s10 <= a11_product;
+      a12_s10 <= a12_product;
+      a13_s10 <= a13_product;
+      a22_s10 <= a22_product;
+      a23_s10 <= a23_product;
+      a33_s10 <= a33_product;
     end
   end
 
@@ -240,7 +299,7 @@ module rpe_lane_weight (
   wire [7:0] residual_negative;
 
   rpe_lane_booth_encode #(.DIGITS(8)) u_residual_digits (
-    .multiplier (residual_s8),
+    .multiplier (residual_s9),
     .one        (residual_one),
     .two        (residual_two),
     .negative   (residual_negative)
@@ -253,7 +312,7 @@ module rpe_lane_weight (
   wire [9*43-1:0] b3_rows;
 
   rpe_lane_booth #(.MULTIPLICAND_WIDTH(16), .DIGITS(8), .WIDTH(41)) u_b1 (
-    .multiplicand (normal_y_s8),
+    .multiplicand (normal_y_s9),
     .one          (residual_one),
     .two          (residual_two),
     .negative     (residual_negative),
@@ -261,7 +320,7 @@ module rpe_lane_weight (
   );
 
   rpe_lane_booth #(.MULTIPLICAND_WIDTH(16), .DIGITS(8), .WIDTH(41)) u_b2 (
-    .multiplicand (normal_z_s8),
+    .multiplicand (normal_z_s9),
     .one          (residual_one),
     .two          (residual_two),
     .negative     (residual_negative),
@@ -269,7 +328,7 @@ module rpe_lane_weight (
   );
 
   rpe_lane_booth #(.MULTIPLICAND_WIDTH(18), .DIGITS(8), .WIDTH(43)) u_b3 (
-    .multiplicand (slope_s8),
+    .multiplicand (slope_s9),
     .one          (residual_one),
     .two          (residual_two),
     .negative     (residual_negative),
@@ -308,27 +367,34 @@ module rpe_lane_weight (
   // increment) meet before the last level of the tree. Keep that in mind
   // before the row order or count of these trees is changed.
   always @(posedge clk) begin
-    if (weight_quarter) begin
-      b1_sum_s9 <= b1_sum[40:2];
-      b1_carry_s9 <= b1_carry[40:2];
-      b2_sum_s9 <= b2_sum[40:2];
-      b2_carry_s9 <= b2_carry[40:2];
-      b3_sum_s9 <= b3_sum[42:2];
-      b3_carry_s9 <= b3_carry[42:2];
-    end else if (weight_half) begin
-      b1_sum_s9 <= b1_sum[39:1];
-      b1_carry_s9 <= b1_carry[39:1];
-      b2_sum_s9 <= b2_sum[39:1];
-      b2_carry_s9 <= b2_carry[39:1];
-      b3_sum_s9 <= b3_sum[41:1];
-      b3_carry_s9 <= b3_carry[41:1];
+    if (!inlier_s9) begin
+      b1_sum_s10 <= 39'd0;
+      b1_carry_s10 <= 39'd0;
+      b2_sum_s10 <= 39'd0;
+      b2_carry_s10 <= 39'd0;
+      b3_sum_s10 <= 41'd0;
+      b3_carry_s10 <= 41'd0;
+    end else if (weight_quarter_s9) begin
+      b1_sum_s10 <= b1_sum[40:2];
+      b1_carry_s10 <= b1_carry[40:2];
+      b2_sum_s10 <= b2_sum[40:2];
+      b2_carry_s10 <= b2_carry[40:2];
+      b3_sum_s10 <= b3_sum[42:2];
+      b3_carry_s10 <= b3_carry[42:2];
+    end else if (weight_half_s9) begin
+      b1_sum_s10 <= b1_sum[39:1];
+      b1_carry_s10 <= b1_carry[39:1];
+      b2_sum_s10 <= b2_sum[39:1];
+      b2_carry_s10 <= b2_carry[39:1];
+      b3_sum_s10 <= b3_sum[41:1];
+      b3_carry_s10 <= b3_carry[41:1];
     end else begin
-      b1_sum_s9 <= b1_sum[38:0];
-      b1_carry_s9 <= {b1_carry[38:1], 1'b0};
-      b2_sum_s9 <= b2_sum[38:0];
-      b2_carry_s9 <= {b2_carry[38:1], 1'b0};
-      b3_sum_s9 <= b3_sum[40:0];
-      b3_carry_s9 <= {b3_carry[40:1], 1'b0};
+      b1_sum_s10 <= b1_sum[38:0];
+      b1_carry_s10 <= {b1_carry[38:1], 1'b0};
+      b2_sum_s10 <= b2_sum[38:0];
+      b2_carry_s10 <= {b2_carry[38:1], 1'b0};
+      b3_sum_s10 <= b3_sum[40:0];
+      b3_carry_s10 <= {b3_carry[40:1], 1'b0};
     end
   end
 
