@@ -310,15 +310,31 @@ module rpe_solve (
   wire signed [28:0] x_shifted;
   wire signed [15:0] x_scaled;
 
+  // The entry select is decoded with the plan, so the placed mux starts
+  // at a register and not behind a decoder with a wide fanout.
+  reg  [5:0] x_entry_select;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_entry_select <= 6'd0;
+    end else begin
+      x_entry_select[0] <= (next_x_entry == E11);
+      x_entry_select[1] <= (next_x_entry == E12);
+      x_entry_select[2] <= (next_x_entry == E13);
+      x_entry_select[3] <= (next_x_entry == E22);
+      x_entry_select[4] <= (next_x_entry == E23);
+      x_entry_select[5] <= (next_x_entry != E11) & (next_x_entry != E12) & (next_x_entry != E13) &
+                           (next_x_entry != E22) & (next_x_entry != E23);
+    end
+  end
+
   always @(*) begin
-    case (plan_x_entry)
-      E11:     x_matrix = a11_copy;
-      E12:     x_matrix = a12_copy;
-      E13:     x_matrix = a13_copy;
-      E22:     x_matrix = a22_copy;
-      E23:     x_matrix = a23_copy;
-      default: x_matrix = a33_copy;
-    endcase
+    x_matrix = ({29{x_entry_select[0]}} & a11_copy) |
+               ({29{x_entry_select[1]}} & a12_copy) |
+               ({29{x_entry_select[2]}} & a13_copy) |
+               ({29{x_entry_select[3]}} & a22_copy) |
+               ({29{x_entry_select[4]}} & a23_copy) |
+               ({29{x_entry_select[5]}} & a33_copy);
   end
 
   assign x_shifted = x_matrix >>> shift_a;
