@@ -81,7 +81,8 @@
       "+test=singular",
       "+test=ring",
       "+test=revb",
-      "+test=single"
+      "+test=single",
+      "+test=dense"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2004,7 +2004,7 @@ module rpe_tb;
       "ring":     steps::run_ring();
       "tables":   steps::run_tables();
       "revb":     steps::run_revb();
-      "edges", "framing", "singular", "single", "stalls": steps::run_case();
+      "edges", "framing", "singular", "single", "dense", "stalls": steps::run_case();
       default:    steps::fail($sformatf("unknown test %s", test_name));
     endcase
     if (expect_q.size() != 0)

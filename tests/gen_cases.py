@@ -698,9 +698,30 @@ def case_single():
     return case
 
 
+def case_dense():
+    rng = np.random.default_rng(1111)
+    surface = target()
+
+    # Give every lateral step a surface, so every point can be an inlier
+    def region(y0, y1):
+        code = target_region(y0, y1)
+        return rpe.REGION_OTHER if code == rpe.REGION_NONE else code
+
+    scenes = [Scene(0.2 * index, -0.1, 0.002, surface=surface) for index in range(3)]
+    case = Case("dense", "Target profiles with a surface at every table step and the widest robust "
+                "threshold, so all 512 points of each lane are inliers in the last pass and "
+                "the inlier counts reach 1,024.",
+                rpe.Config(2, 0, 8191), rpe.cal_image(camera_nodes()),
+                design_table(surface, region))
+    case.segments.append(Segment(profiles(scenes, rng), "Sent once."))
+    case.notes = scene_notes(scenes)
+    return case
+
+
 CASES = {"workload": case_workload, "resets": case_resets, "tables": case_tables,
          "edges": case_edges, "stalls": case_stalls, "framing": case_framing,
-         "singular": case_singular, "revb": case_revb, "single": case_single}
+         "singular": case_singular, "revb": case_revb, "single": case_single,
+         "dense": case_dense}
 
 
 # Accuracy against the synthetic truth
