@@ -9,7 +9,6 @@ module rpe_solve_reciprocal (
 );
 
   reg [15:0] divisor_held;
-  reg [17:0] divisor_triple;
   reg [15:0] remainder;
 
   wire [17:0] scaled;
@@ -21,7 +20,9 @@ module rpe_solve_reciprocal (
   assign scaled = {remainder, 2'b00};
   assign trial1 = {1'b0, scaled} - {3'b000, divisor_held};
   assign trial2 = {1'b0, scaled} - {2'b00, divisor_held, 1'b0};
-  assign trial3 = {1'b0, scaled} - {1'b0, divisor_triple};
+  // The third trial subtracts one and two divisors, so no triple is formed at
+  // load, where the divisor arrives from the far end of the solver.
+  assign trial3 = trial1 - {2'b00, divisor_held, 1'b0};
 
   // Start from 2^13, the partial remainder above quotient bit 17, so that nine
   // radix-4 digits give bits 17 to 0 of 2^31 / divisor. Bit 17 is 0 for every
@@ -29,7 +30,6 @@ module rpe_solve_reciprocal (
   always @(posedge clk) begin
     if (load) begin
       divisor_held <= divisor;
-      divisor_triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
       remainder <= 16'd8192;
       reciprocal <= 17'd0;
     end else if (run) begin

@@ -1,3 +1,5 @@
 run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,record
 p1-lane,2026-12-22,working tree before 15bbfca,rpe_lane,detailed placement,-0.594,-6.01,-0.271,not routed,not routed,347933,28527,first-placement.rst
 p1-top,2026-12-22,working tree before 15bbfca,rpe_top,detailed placement,-4.263,-97.33,-0.162,not routed,not routed,744162,50220,first-placement.rst
+p2-lane,2026-12-22,9f69a87 with the outline of 032a274,rpe_lane,detailed placement,0.780,0.00,-0.650,not routed,not routed,374262,28407,second-placement.rst
+p2-top,2026-12-22,9f69a87 with the outline of 032a274,rpe_top,detailed placement,-0.715,-8.90,-0.429,not routed,not routed,781184,50851,second-placement.rst
