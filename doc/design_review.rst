@@ -152,8 +152,9 @@ Second reading
      - The clk reset is sampled by its synchronizer, so it asserts on a clock
        edge. The SRAM enables clear one cycle before the logic that feeds
        them.
-     - recovery and removal timing of the synchronized resets; testbench run
-       resets (table read-back after rst_n in mid-traffic)
+     - testbench run resets (table read-back after rst_n in mid-traffic);
+       recovery and removal timing of the synchronized resets, which runs
+       with the whole sign-off and has not run yet
    * - S3
      - After a ring reset the ring's enable read 0 while the engine still
        ran, so a table write was accepted and collided with live reads.

@@ -3,3 +3,5 @@ p1-lane,2026-12-22,working tree before 15bbfca,rpe_lane,detailed placement,-0.59
 p1-top,2026-12-22,working tree before 15bbfca,rpe_top,detailed placement,-4.263,-97.33,-0.162,not routed,not routed,744162,50220,first-placement.rst
 p2-lane,2026-12-22,9f69a87 with the outline of 032a274,rpe_lane,detailed placement,0.780,0.00,-0.650,not routed,not routed,374262,28407,second-placement.rst
 p2-top,2026-12-22,9f69a87 with the outline of 032a274,rpe_top,detailed placement,-0.715,-8.90,-0.429,not routed,not routed,781184,50851,second-placement.rst
+p3-top,2026-12-22,032a274,rpe_top,detailed placement,-0.570,-3.62,-0.402,not routed,not routed,780207,50899,second-placement.rst
+p4-top,2026-12-22,d1429a9,rpe_top,detailed placement,-0.555,-14.14,-0.574,not routed,not routed,774892,50417,second-placement.rst

@@ -13,32 +13,50 @@ is hardened once and placed twice inside the top (rpe_top).
 
 The design is **not signed off**. The RTL, the testbench and the flow through
 detailed placement exist at full size. Clock trees, routing, GDS and the
-whole sign-off run are the next work.
+whole sign-off run are the next work. The picture shows the top placed in run
+p4 (commit d1429a9): the lanes in the north band, the calibration and point
+buffer macro rows below them, and the spine between the two macro columns.
 
 ## Targets and results
 
+Figures come from the runs in runs/runs.csv and the testbench under
+`signoff run --only lock,design,bench,mutants`.
+
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock | 7.0 ns at slow, 1.08 V, 125 C | see the run table | runs/runs.csv |
-| Profile interval | at most 2,048 cycles | 1,748 cycles | testbench workload run under signoff, commit 2f6c2d4 |
-| Result latency | at most 2,100 cycles | 1,770 cycles | testbench workload run under signoff, commit 2f6c2d4 |
-| Cells, lane | 9,000 estimated (18,000 planned) | see the run table | runs/runs.csv |
-| Cells, top without lanes | 14,000 estimated (28,000 planned) | see the run table | runs/runs.csv |
+| Clock, lane | 7.0 ns at slow, 1.08 V, 125 C | placed WNS +0.780 ns, TNS 0 | p2, 9f69a87 |
+| Clock, top | 7.0 ns at slow, 1.08 V, 125 C | placed WNS -0.555 ns, TNS -14.14 ns (missed) | p4, d1429a9 |
+| Hold | met at slow and fast | -0.574 ns slow, -0.237 ns fast at the SRAM inputs before the clock tree (open) | p4, d1429a9 |
+| Profile interval | at most 2,048 cycles | 1,781 cycles | testbench workload run, 9fc1f82 |
+| Result latency | at most 2,100 cycles | 1,803 cycles | testbench workload run, 9fc1f82 |
+| Cells, lane | 9,000 estimated, 27,000 allowed | 23,847 without buffers (30,396 with) | p2, 9f69a87 |
+| Cells, top without lanes | 14,000 estimated, 42,000 allowed | 37,299 without buffers (47,136 with) | p4, d1429a9 |
+| Utilization at RTL freeze | 52% | about 72% on the trial outline (open) | p4, d1429a9 |
 | Static IR drop | 3% per rail (2% top, 1% lane) | not run | |
-| Utilization at RTL freeze | 52% | not frozen yet | |
+
+The cell counts are 2.5 times the plan's estimates, and the specification's
+size table was corrected to them. The die therefore grows when the outline is
+fixed at RTL freeze.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL of every unit, and the
-self-checking testbench, whose ten runs pass at both levels under `signoff
-run --only lock,design,bench`.
+Closed:
 
-Open, each listed in signoff/pending with its figure:
+* the specification, the interface description and the review table
+* the reference model, its unit tests and the test cases it generates
+* the RTL of every unit, built at full size with LANES = 2
+* the self-checking testbench: twelve runs, all passing at both levels
+* mutants at the top level (26 or more of 30, 14 or more of 20 in control)
+* both levels through synthesis, floorplan, power grid, scan replacement and
+  detailed placement, with the lane's views feeding the top
 
-* mutants at the top level (24 of 30 caught, 80% against 85%)
-* placed setup timing at both levels (see the run table)
-* every check after placement: clock tree, routing, GDS, DRC, LVS, power, IR
-  drop, equivalence, crossings, gate-level simulation and coverage
+Open, with the figure of each:
+
+* placed setup at the top: WNS -0.555 ns against about -0.35 ns (run p4)
+* mutants at the lane: 25 of 30 caught, 83% against 85% (signoff/pending)
+* clock trees, routing, GDS and every sign-off check after placement
+* RTL freeze and the outline at 52% utilization
+* revision B (the ECO), coverage in CI, gate-level simulation, scan flush
 
 ## Using the repository
 
@@ -53,7 +71,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's unit tests, checks that the committed test cases match
 their generator, runs lock, design, bench and mutants at both levels, places
 the lane and checks its floorplan, synthesizes the top, and runs the early
-constraint checks. It ends with a line `N passed, N failed`.
+constraint checks of both levels. It ends with a line `N passed, N failed`.
+Items that are known to fail stand in signoff/pending, so `signoff` reports
+them as open rather than failed.
 
 Other targets:
 
