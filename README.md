@@ -27,8 +27,8 @@ Figures come from the runs in runs/runs.csv and the testbench under
 | Clock, lane | 7.0 ns at slow, 1.08 V, 125 C | placed WNS +0.780 ns, TNS 0 | p2, 9f69a87 |
 | Clock, top | 7.0 ns at slow, 1.08 V, 125 C | placed WNS -0.555 ns, TNS -14.14 ns (missed) | p4, d1429a9 |
 | Hold | met at slow and fast | -0.574 ns slow, -0.237 ns fast at the SRAM inputs before the clock tree (open) | p4, d1429a9 |
-| Profile interval | at most 2,048 cycles | 1,781 cycles | testbench workload run, 9fc1f82 |
-| Result latency | at most 2,100 cycles | 1,803 cycles | testbench workload run, 9fc1f82 |
+| Profile interval | at most 2,048 cycles | 1,781 cycles | testbench workload run in CI, 8ea9c6c |
+| Result latency | at most 2,100 cycles | 1,803 cycles | testbench workload run in CI, 8ea9c6c |
 | Cells, lane | 9,000 estimated, 27,000 allowed | 23,847 without buffers (30,396 with) | p2, 9f69a87 |
 | Cells, top without lanes | 14,000 estimated, 42,000 allowed | 37,299 without buffers (47,136 with) | p4, d1429a9 |
 | Utilization at RTL freeze | 52% | about 72% on the trial outline (open) | p4, d1429a9 |
@@ -46,7 +46,7 @@ Closed:
 * the reference model, its unit tests and the test cases it generates
 * the RTL of every unit, built at full size with LANES = 2
 * the self-checking testbench: twelve runs, all passing at both levels
-* mutants at the top level (26 or more of 30, 14 or more of 20 in control)
+* mutants at the top level (26 of 30, and 17 of 20 in control logic, commit 8ea9c6c)
 * both levels through synthesis, floorplan, power grid, scan replacement and
   detailed placement, with the lane's views feeding the top
 
