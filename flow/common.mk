@@ -64,3 +64,20 @@ export SKIP_REPORT_METRICS = 1
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/global_route.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too. The tree is timed
+# and repaired in the post-tree hook, once the macro branch is connected and
+# the port budgets count from the built tree.
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing and fill
+# Decap cells stay out of the fill, which is placed after detailed routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

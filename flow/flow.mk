@@ -84,18 +84,47 @@ $(FLOW_STAMPS)/lane-place.done: $(FLOW_STAMPS)/lane-place.sum $(FLOW_STAMPS)/lan
 
 lane-place: $(FLOW_STAMPS)/lane-place.done
 
+# Later stages, each saved by the flow and stamped here
+# flow_stage: level, stage, previous stage, flow targets, own inputs
+define flow_stage
+$$(FLOW_STAMPS)/$(1)-$(2).sum: FORCE
+	$$(call flow_digest,$(5))
+
+$$(FLOW_STAMPS)/$(1)-$(2).done: $$(FLOW_STAMPS)/$(1)-$(2).sum $$(FLOW_STAMPS)/$(1)-$(3).done
+	$$(FLOW_$(shell echo $(1) | tr a-z A-Z)) $(4)
+	touch $$@
+
+$(1)-$(2): $$(FLOW_STAMPS)/$(1)-$(2).done
+endef
+
+CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+GRT_INPUTS = flow/scripts/global_route.tcl
+FINAL_INPUTS = flow/common.mk
+
+.PHONY: lane-cts lane-grt lane-route lane-final top-cts top-grt top-route top-final
+$(eval $(call flow_stage,lane,cts,place,do-cts,$(CTS_INPUTS) constraints/rpe_lane.func.sdc))
+$(eval $(call flow_stage,lane,grt,cts,do-grt,$(GRT_INPUTS)))
+$(eval $(call flow_stage,lane,route,grt,do-route,$(FINAL_INPUTS)))
+$(eval $(call flow_stage,lane,final,route,do-finish do-gds,$(FINAL_INPUTS)))
+$(eval $(call flow_stage,top,cts,place,do-cts,$(CTS_INPUTS) constraints/rpe_top.func.sdc))
+$(eval $(call flow_stage,top,grt,cts,do-grt,$(GRT_INPUTS)))
+$(eval $(call flow_stage,top,route,grt,do-route,$(FINAL_INPUTS)))
+$(eval $(call flow_stage,top,final,route,do-finish do-gds,$(FINAL_INPUTS)))
+
 # Lane abstract
 # Each corner's timing view is written in a session of its own, because
 # with several corners loaded every view gets the slow clock-to-output.
 # The typical view serves sign-off, which times every corner.
-# LANE_ABSTRACT_STAGE names the lane database that the views come from.
-LANE_ABSTRACT_STAGE ?= 3_place
+# LANE_ABSTRACT_STAGE names the lane database that the views come from:
+# the routed lane for hand-off, the placed one where CI stops there.
+LANE_ABSTRACT_STAGE ?= 6_final
+LANE_ABSTRACT_AFTER = $(if $(filter 3_place,$(LANE_ABSTRACT_STAGE)),lane-place,lane-final)
 LANE_ABSTRACT_INPUTS = flow/scripts/abstract.tcl constraints/rpe_lane.func.sdc
 
 $(FLOW_STAMPS)/lane-abstract.sum: FORCE
 	$(call flow_digest,$(LANE_ABSTRACT_INPUTS),$(LANE_ABSTRACT_STAGE))
 
-$(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/lane-abstract.sum $(FLOW_STAMPS)/lane-place.done
+$(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/lane-abstract.sum $(FLOW_STAMPS)/$(LANE_ABSTRACT_AFTER).done
 	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  CORNERS=slow ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(LANE_RESULTS)
 	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \

@@ -36,11 +36,11 @@ step signoff-top signoff run signoff/rpe_top.toml --only lock,design,bench,mutan
 # Flow of the lane through placement, and the top's synthesis
 step lane-place make lane-place
 step floorplan-check make floorplan-check
-step top-synth make top-synth
+step top-synth make top-synth LANE_ABSTRACT_STAGE=3_place
 
 # Constraints and taps of both levels before routing
 step early-lane make signoff-early-lane
-step early-top make signoff-early-top
+step early-top make signoff-early-top LANE_ABSTRACT_STAGE=3_place
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -2,7 +2,7 @@ include = "signoff/rpe_lane.limits.toml"
 design = "designs/rpe_lane.json"
 
 [files]
-synth = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/1_synth.v"
+synth = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/1_2_yosys.v"
 odb = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/6_final.odb"
 gds = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/6_final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/rpe_top.limits.toml"
 design = "designs/rpe_top.json"
 
 [files]
-synth = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/base/1_synth.v"
+synth = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/base/1_2_yosys.v"
 odb = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/base/6_final.odb"
 gds = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/base/6_final.gds"
 
