@@ -252,13 +252,11 @@ module rpe_cal (
   // Quality register, taken over by the unusable-node mark in revision B
   reg [14:0] tag5;
   reg [1:0]  quality5;
-  reg [11:0] column_weight5;
   reg [11:0] row_weight5;
 
   always @(posedge gated_clk) begin
     tag5 <= tag4;
     quality5 <= quality4;
-    column_weight5 <= column_weight4;
     row_weight5 <= row_weight4;
   end
 
@@ -277,7 +275,7 @@ module rpe_cal (
     .clk    (gated_clk),
     .low    (cap_word0[19:0]),
     .high   (cap_word1[19:0]),
-    .weight (column_weight5),
+    .weight (column_weight4),
     .result (even_y)
   );
 
@@ -289,7 +287,7 @@ module rpe_cal (
     .clk    (gated_clk),
     .low    (cap_word0[39:20]),
     .high   (cap_word1[39:20]),
-    .weight (column_weight5),
+    .weight (column_weight4),
     .result (even_z)
   );
 
@@ -301,7 +299,7 @@ module rpe_cal (
     .clk    (gated_clk),
     .low    (cap_word2[19:0]),
     .high   (cap_word3[19:0]),
-    .weight (column_weight5),
+    .weight (column_weight4),
     .result (odd_y)
   );
 
@@ -313,7 +311,7 @@ module rpe_cal (
     .clk    (gated_clk),
     .low    (cap_word2[39:20]),
     .high   (cap_word3[39:20]),
-    .weight (column_weight5),
+    .weight (column_weight4),
     .result (odd_z)
   );
 
@@ -326,7 +324,6 @@ module rpe_cal (
   reg [11:0] row_weight7;
   reg [14:0] tag8;
   reg [1:0]  quality8;
-  reg [11:0] row_weight8;
 
   always @(posedge gated_clk) begin
     tag6 <= tag5;
@@ -337,7 +334,6 @@ module rpe_cal (
     row_weight7 <= row_weight6;
     tag8 <= tag7;
     quality8 <= quality7;
-    row_weight8 <= row_weight7;
   end
 
   // Interpolate along the row and saturate to the point format
@@ -350,7 +346,7 @@ module rpe_cal (
     .clk    (gated_clk),
     .low    (even_y),
     .high   (odd_y),
-    .weight (row_weight8),
+    .weight (row_weight7),
     .result (pt_y)
   );
 
@@ -363,7 +359,7 @@ module rpe_cal (
     .clk    (gated_clk),
     .low    (even_z),
     .high   (odd_z),
-    .weight (row_weight8),
+    .weight (row_weight7),
     .result (pt_z)
   );
 

@@ -25,8 +25,17 @@ module rpe_cal_lerp #(
     base1 <= low;
   end
 
-  // Multiply by the two 6-bit digits of the weight, which arrives one cycle
-  // after the nodes. The top digit is at most 32, so its product fits in 26 bits.
+  // Copy the weight for this interpolator alone
+  // Keep stops synthesis from merging the equal copies back into one flop with a wide fanout.
+  reg [11:0] weight1;
+
+  (* keep *)
+  always @(posedge clk) begin
+    weight1 <= weight;
+  end
+
+  // Multiply by the two 6-bit digits of the weight. The top digit is at most
+  // 32, so its product fits in 26 bits.
   reg signed [26:0] product_low;
   reg signed [25:0] product_high;
   reg signed [19:0] base2;
@@ -35,10 +44,10 @@ module rpe_cal_lerp #(
     if (SPLIT_PRODUCT) begin : g_split
       // Multiply by 3-bit digits and merge them in pairs a cycle later. The
       // extra cycle halves the depth of the product path.
-      wire signed [3:0] weight0 = {1'b0, weight[2:0]};
-      wire signed [3:0] weight1 = {1'b0, weight[5:3]};
-      wire signed [3:0] weight2 = {1'b0, weight[8:6]};
-      wire signed [3:0] weight3 = {1'b0, weight[11:9]};
+      wire signed [3:0] digit0 = {1'b0, weight1[2:0]};
+      wire signed [3:0] digit1 = {1'b0, weight1[5:3]};
+      wire signed [3:0] digit2 = {1'b0, weight1[8:6]};
+      wire signed [3:0] digit3 = {1'b0, weight1[11:9]};
 
       reg signed [23:0] part0;
       reg signed [23:0] part1;
@@ -47,10 +56,10 @@ module rpe_cal_lerp #(
       reg signed [19:0] base_part;
 
       always @(posedge clk) begin
-        part0 <= difference * weight0;
-        part1 <= difference * weight1;
-        part2 <= difference * weight2;
-        part3 <= difference * weight3;
+        part0 <= difference * digit0;
+        part1 <= difference * digit1;
+        part2 <= difference * digit2;
+        part3 <= difference * digit3;
         base_part <= base1;
       end
 
@@ -63,8 +72,8 @@ module rpe_cal_lerp #(
         base2 <= base_part;
       end
     end else begin : g_single
-      wire signed [6:0] weight_low = {1'b0, weight[5:0]};
-      wire signed [6:0] weight_high = {1'b0, weight[11:6]};
+      wire signed [6:0] weight_low = {1'b0, weight1[5:0]};
+      wire signed [6:0] weight_high = {1'b0, weight1[11:6]};
 
       always @(posedge clk) begin
         product_low <= difference * weight_low;

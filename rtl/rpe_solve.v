@@ -30,7 +30,7 @@ module rpe_solve (
 );
 
   localparam [5:0] DETERMINANT_STEP = 6'd19;
-  localparam [5:0] LAST_STEP = 6'd46;
+  localparam [5:0] LAST_STEP = 6'd47;
 
   // Multiplicand sources
   localparam [2:0] X_SCALED = 3'd0;
@@ -163,7 +163,8 @@ module rpe_solve (
   // before the issue, the scaled entry of A or b is registered and the sources
   // are decoded into one-hot selects, so that the operand multiplexers only
   // pick among registers. The first product issues at step 3, after the
-  // inputs are copied and the shift of A is found.
+  // inputs are copied and the shift of A is found. Step 35 stays empty while
+  // the angle step passes the increment register on its way to theta.
   reg  [16:0] plan_next;
   wire [5:0]  plan_step;
   wire [2:0]  next_x_source;
@@ -206,13 +207,13 @@ module rpe_solve (
       6'd31:   plan_next = {X_COFACTOR, E12, Y_SCALED, EB1, ADD_FIRST};
       6'd32:   plan_next = {X_COFACTOR, E22, Y_SCALED, EB2, ADD};
       6'd33:   plan_next = {X_COFACTOR, E23, Y_SCALED, EB3, ADD};
-      6'd35:   plan_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
-      6'd36:   plan_next = {X_THETA, E11, Y_THETA, E11, ADD_FIRST};
-      6'd38:   plan_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
-      6'd39:   plan_next = {X_PRODUCT, E11, Y_PRODUCT, E11, ADD_FIRST};
-      6'd40:   plan_next = {X_THETA, E11, Y_PRODUCT, E11, ADD_FIRST};
-      6'd42:   plan_next = {X_PRODUCT, E11, Y_COSINE_FACTOR, E11, ADD_FIRST};
-      6'd43:   plan_next = {X_PRODUCT, E11, Y_SINE_FACTOR, E11, ADD_FIRST};
+      6'd36:   plan_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
+      6'd37:   plan_next = {X_THETA, E11, Y_THETA, E11, ADD_FIRST};
+      6'd39:   plan_next = {X_RECIPROCAL, E11, Y_NUMERATOR, E11, ADD_FIRST};
+      6'd40:   plan_next = {X_PRODUCT, E11, Y_PRODUCT, E11, ADD_FIRST};
+      6'd41:   plan_next = {X_THETA, E11, Y_PRODUCT, E11, ADD_FIRST};
+      6'd43:   plan_next = {X_PRODUCT, E11, Y_COSINE_FACTOR, E11, ADD_FIRST};
+      6'd44:   plan_next = {X_PRODUCT, E11, Y_SINE_FACTOR, E11, ADD_FIRST};
       default: plan_next = 17'd0;
     endcase
   end
@@ -278,7 +279,7 @@ module rpe_solve (
       {issue_negate, issue_first, issue} <= plan_flags;
       measure_select <= (step_next < 6'd4) ? step_next[1:0] : 2'd0;
       determinant_step <= (step_next == DETERMINANT_STEP);
-      scale_step <= (step_next == 6'd33) | (step_next == 6'd38) | (step_next == 6'd41);
+      scale_step <= (step_next == 6'd33) | (step_next == 6'd39) | (step_next == 6'd42);
     end
   end
 
@@ -305,8 +306,31 @@ module rpe_solve (
     end
   end
 
+  // Test each entry of A for the 16-bit range after its shift
+  // The test reads only the held copies and shift_a, so it runs beside the
+  // entry multiplexers and the shifters and not after them.
+  function fits_after_shift;
+    input [28:0] entry;
+    input [3:0]  shift;
+    reg   [13:0] kept;
+    begin
+      kept = ~((14'd1 << shift) - 14'd1);
+      fits_after_shift = ~|((entry[28:15] ^ {14{entry[28]}}) & kept);
+    end
+  endfunction
+
+  wire [5:0] entry_fits;
+
+  assign entry_fits[0] = fits_after_shift(a11_copy, shift_a);
+  assign entry_fits[1] = fits_after_shift(a12_copy, shift_a);
+  assign entry_fits[2] = fits_after_shift(a13_copy, shift_a);
+  assign entry_fits[3] = fits_after_shift(a22_copy, shift_a);
+  assign entry_fits[4] = fits_after_shift(a23_copy, shift_a);
+  assign entry_fits[5] = fits_after_shift(a33_copy, shift_a);
+
   // Scale the multiplicand entry of A
   reg  signed [28:0] x_matrix;
+  wire               x_in_range;
   wire signed [28:0] x_shifted;
   wire signed [15:0] x_scaled;
 
@@ -337,15 +361,17 @@ module rpe_solve (
                ({29{x_entry_select[5]}} & a33_copy);
   end
 
+  assign x_in_range = ~|(x_entry_select & ~entry_fits);
   assign x_shifted = x_matrix >>> shift_a;
-  assign x_scaled = (x_shifted[28:15] == {14{x_shifted[15]}}) ? x_shifted[15:0] : {x_shifted[28], {15{~x_shifted[28]}}};
+  assign x_scaled = x_in_range ? x_shifted[15:0] : {x_matrix[28], {15{~x_matrix[28]}}};
 
   // Scale the multiplier entry of A or b
-  // The entry select and the shift are decoded along with the plan, a step
-  // before the entry is scaled.
+  // The entry select, the range flag and the shift are decoded along with
+  // the plan, a step before the entry is scaled.
   reg         [5:0]  rhs_length;
   reg         [8:0]  y_entry_select;
   reg                y_from_matrix;
+  reg                y_in_range;
   reg         [4:0]  y_shift;
   wire        [4:0]  shift_b;
   wire signed [44:0] y_input;
@@ -357,6 +383,7 @@ module rpe_solve (
   always @(posedge gated_clk) begin
     y_entry_select <= 9'd1 << next_y_entry;
     y_from_matrix <= (next_y_entry < EB1);
+    y_in_range <= ~|((6'd1 << next_y_entry) & ~entry_fits);
     y_shift <= (next_y_entry < EB1) ? {1'b0, shift_a} : shift_b;
   end
 
@@ -372,8 +399,8 @@ module rpe_solve (
 
   assign y_shifted = y_input >>> y_shift;
   assign y_scaled = !y_from_matrix ? y_shifted[23:0] :
-                    (y_shifted[44:15] == {30{y_shifted[15]}}) ? {{8{y_shifted[15]}}, y_shifted[15:0]} :
-                    {{9{y_shifted[44]}}, {15{~y_shifted[44]}}};
+                    y_in_range ? {{8{y_shifted[15]}}, y_shifted[15:0]} :
+                    {{9{y_input[44]}}, {15{~y_input[44]}}};
 
   // Stored sums
   reg signed [31:0] cofactor11;
@@ -539,7 +566,7 @@ module rpe_solve (
     if (determinant_step) begin
       exponent_base <= {2'b00, sum_length} + 8'sd17 + {4'd0, shift_a} - {3'd0, shift_b};
     end
-    if ((step == 6'd30) | (step == 6'd35) | (step == 6'd38)) begin
+    if ((step == 6'd30) | (step == 6'd36) | (step == 6'd39)) begin
       exponent <= exponent_base - {2'b00, numerator_excess};
     end
   end
@@ -571,22 +598,36 @@ module rpe_solve (
   end
 
   // Increment and saturate the steps
+  // Register the increment and the range tests a step before the select, so
+  // that the carry chain and the wide fanout of the select fall in different
+  // cycles. An increment that overflows counts as out of range, where the
+  // sign bit is 0.
+  reg [17:0] step_increment;
+  reg        step_sign;
+  reg        wide_limit;
+  reg        narrow_limit;
+
+  always @(posedge gated_clk) begin
+    step_increment <= shifted[17:0] + 18'd1;
+    step_sign <= shifted[39];
+    wide_limit <= (shifted[39:17] != {23{shifted[17]}}) | (shifted[17:0] == 18'h1ffff);
+    narrow_limit <= (shifted[39:15] != {25{shifted[15]}}) | (shifted[15:0] == 16'h7fff);
+  end
+
   wire [17:0] step_wide;
   wire [15:0] step_narrow;
 
-  assign step_wide = (shifted[39:17] != {23{shifted[17]}}) ? {shifted[39], {17{~shifted[39]}}} :
-                     (shifted[17:0] == 18'h1ffff) ? 18'h1ffff : shifted[17:0] + 18'd1;
-  assign step_narrow = (shifted[39:15] != {25{shifted[15]}}) ? {shifted[39], {15{~shifted[39]}}} :
-                       (shifted[15:0] == 16'h7fff) ? 16'h7fff : shifted[15:0] + 16'd1;
+  assign step_wide = wide_limit ? {step_sign, {17{~step_sign}}} : step_increment;
+  assign step_narrow = narrow_limit ? {step_sign, {15{~step_sign}}} : step_increment[15:0];
 
   always @(posedge gated_clk) begin
-    if (step == 6'd34) begin
+    if (step == 6'd35) begin
       step_x3 <= singular ? 16'sd0 : step_narrow;
     end
-    if (step == 6'd39) begin
+    if (step == 6'd41) begin
       step_x1 <= singular ? 18'sd0 : step_wide;
     end
-    if (step == 6'd42) begin
+    if (step == 6'd44) begin
       step_x2 <= singular ? 18'sd0 : step_wide;
     end
   end
@@ -602,7 +643,7 @@ module rpe_solve (
   assign theta_sum = {theta_copy[15], theta_copy} + {step_x3[15], step_x3};
 
   always @(posedge gated_clk) begin
-    if (step == 6'd35) begin
+    if (step == 6'd36) begin
       if (singular) begin
         theta <= theta_copy;
       end else if (theta_sum > 17'sd16384) begin
@@ -613,10 +654,10 @@ module rpe_solve (
         theta <= theta_sum[15:0];
       end
     end
-    if (step == 6'd40) begin
+    if (step == 6'd42) begin
       ty <= (ty_sum[20] == ty_sum[19]) ? ty_sum[19:0] : {ty_sum[20], {19{~ty_sum[20]}}};
     end
-    if (step == 6'd43) begin
+    if (step == 6'd45) begin
       tz <= (tz_sum[20] == tz_sum[19]) ? tz_sum[19:0] : {tz_sum[20], {19{~tz_sum[20]}}};
     end
   end
@@ -631,13 +672,13 @@ module rpe_solve (
   assign sine_sum = {{2{theta[15]}}, theta} - {{2{product_high[15]}}, product_high} + 18'sd2;
 
   always @(posedge gated_clk) begin
-    if (step == 6'd39) begin
+    if (step == 6'd40) begin
       theta_square_half <= accumulator[30:17];
     end
-    if (step == 6'd45) begin
+    if (step == 6'd46) begin
       cos_out <= cosine_sum[17:2];
     end
-    if (step == 6'd46) begin
+    if (step == 6'd47) begin
       sin_out <= sine_sum[17:2];
     end
   end
