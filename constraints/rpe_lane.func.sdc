@@ -8,8 +8,7 @@ set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Test inputs
-# The chip holds test_mode and scan_in low in operation.
-set_case_analysis 0 [get_ports test_mode]
+# The chip holds scan_in low in operation.
 set_case_analysis 0 [get_ports scan_in*]
 
 # scan_en is low in operation as well. The flow leaves it free, because the

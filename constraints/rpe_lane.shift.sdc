@@ -8,8 +8,7 @@ set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Test inputs
-# Shift runs with test_mode and scan_en high.
-set_case_analysis 1 [get_ports test_mode]
+# Shift runs with scan_en high.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads

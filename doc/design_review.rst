@@ -100,7 +100,7 @@ First review
      - The lane interface needed about 254 pins against a cap of 200.
      - minor
      - Cap raised to 300. Table writes 16 bits wide.
-     - lane pin placement in the flow (284 pins)
+     - lane pin placement in the flow (281 pins)
    * - R12
      - The cycle budget left out the read start, the pose transfer and a
        129th point.

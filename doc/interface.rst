@@ -63,7 +63,6 @@ Port              Dir    Width  Description
 clk               in     1      core clock (free running; the lane gates its own clock)
 rst_n             in     1      logic reset from the top's synchronizer, active low
 sram_rst_n        in     1      table-enable clear, one cycle ahead of rst_n, active low
-test_mode         in     1      as at the top
 scan_en           in     1      as at the top; also the clock gate's test enable
 scan_in           in     2      two scan chains
 scan_out          out    2      two scan chains
@@ -81,9 +80,9 @@ pass_end          in     1      one-cycle pulse after the last point of the pass
 pass_thresh       in     13     robust threshold T, 1/512 mm
 acc_valid         out    1      an accumulator word is offered (10 consecutive cycles)
 acc_data          out    48     accumulator word, signed
-wear_head         out    16     largest head wear of the pass, 1/512 mm
+wear_head         out    15     largest head wear of the pass, 1/512 mm
 wear_head_col     out    10     its column
-wear_gauge        out    16     largest gauge-face loss of the pass, 1/512 mm
+wear_gauge        out    15     largest gauge-face loss of the pass, 1/512 mm
 wear_gauge_col    out    10     its column
 tw_valid          in     1      table access
 tw_write          in     1      1 write, 0 read
@@ -93,7 +92,7 @@ tw_data           in     16     write data
 tw_rdata          out    16     read data, 3 cycles after the read, held until the next read
 ================  =====  =====  ================================================================
 
-The lane has 284 signal pins. The lane timing rules are:
+The lane has 281 signal pins. The lane timing rules are:
 
 * pass_start comes at least one cycle before the first pt_valid of a pass.
   pose_* and pass_thresh are held from pass_start until the last acc_valid.

@@ -10,9 +10,9 @@ module rpe_lane_wear (
   input  wire [1:0]  region_s8,
   input  wire        negative_s8,
   input  wire [15:0] magnitude_s9,
-  output wire [15:0] wear_head,
+  output wire [14:0] wear_head,
   output reg  [9:0]  wear_head_col,
-  output wire [15:0] wear_gauge,
+  output wire [14:0] wear_gauge,
   output reg  [9:0]  wear_gauge_col
 );
 
@@ -62,7 +62,7 @@ module rpe_lane_wear (
     end
   end
 
-  assign wear_head = {1'b0, head_loss};
-  assign wear_gauge = {1'b0, gauge_loss};
+  assign wear_head = head_loss;
+  assign wear_gauge = gauge_loss;
 
 endmodule

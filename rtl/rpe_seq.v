@@ -52,15 +52,15 @@ module rpe_seq #(
 
   input  wire               l0_acc_valid,
   input  wire [47:0]        l0_acc_data,
-  input  wire [15:0]        l0_wear_head,
+  input  wire [14:0]        l0_wear_head,
   input  wire [9:0]         l0_wear_head_col,
-  input  wire [15:0]        l0_wear_gauge,
+  input  wire [14:0]        l0_wear_gauge,
   input  wire [9:0]         l0_wear_gauge_col,
   input  wire               l1_acc_valid,
   input  wire [47:0]        l1_acc_data,
-  input  wire [15:0]        l1_wear_head,
+  input  wire [14:0]        l1_wear_head,
   input  wire [9:0]         l1_wear_head_col,
-  input  wire [15:0]        l1_wear_gauge,
+  input  wire [14:0]        l1_wear_gauge,
   input  wire [9:0]         l1_wear_gauge_col,
 
   output wire               solve_start,
@@ -325,11 +325,10 @@ module rpe_seq #(
     .gated_clk   (wear_clk)
   );
 
-  // Keep 15 bits, because a lane's loss never exceeds 32767
   always @(posedge wear_clk) begin
-    head_wear  <= head_odd ? l1_wear_head[14:0] : l0_wear_head[14:0];
+    head_wear  <= head_odd ? l1_wear_head : l0_wear_head;
     head_col   <= head_odd ? l1_wear_head_col : l0_wear_head_col;
-    gauge_loss <= gauge_odd ? l1_wear_gauge[14:0] : l0_wear_gauge[14:0];
+    gauge_loss <= gauge_odd ? l1_wear_gauge : l0_wear_gauge;
     gauge_col  <= gauge_odd ? l1_wear_gauge_col : l0_wear_gauge_col;
   end
 

@@ -489,9 +489,9 @@ module rpe_top #(
   wire [9:0]  l0_pt_col;
   wire        l0_acc_valid;
   wire [47:0] l0_acc_data;
-  wire [15:0] l0_wear_head;
+  wire [14:0] l0_wear_head;
   wire [9:0]  l0_wear_head_col;
-  wire [15:0] l0_wear_gauge;
+  wire [14:0] l0_wear_gauge;
   wire [9:0]  l0_wear_gauge_col;
   // Only lane 1 reads these, and LANES = 1 has no lane 1
   /* verilator lint_off UNUSEDSIGNAL */
@@ -503,9 +503,9 @@ module rpe_top #(
   /* verilator lint_on UNUSEDSIGNAL */
   wire        l1_acc_valid;
   wire [47:0] l1_acc_data;
-  wire [15:0] l1_wear_head;
+  wire [14:0] l1_wear_head;
   wire [9:0]  l1_wear_head_col;
-  wire [15:0] l1_wear_gauge;
+  wire [14:0] l1_wear_gauge;
   wire [9:0]  l1_wear_gauge_col;
   wire               solve_start;
   wire signed [28:0] sum_a11;
@@ -670,7 +670,6 @@ module rpe_top #(
     .clk            (clk),
     .rst_n          (logic_rst_n),
     .sram_rst_n     (sram_rst_n),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[1:0]),
     .scan_out       (scan_out[1:0]),
@@ -706,7 +705,6 @@ module rpe_top #(
         .clk            (clk),
         .rst_n          (logic_rst_n),
         .sram_rst_n     (sram_rst_n),
-        .test_mode      (test_mode),
         .scan_en        (scan_en),
         .scan_in        (scan_in[3:2]),
         .scan_out       (scan_out[3:2]),
@@ -739,9 +737,9 @@ module rpe_top #(
       // A read-back of the lane 1 table returns the one table there is
       assign l1_acc_valid      = 1'b0;
       assign l1_acc_data       = 48'd0;
-      assign l1_wear_head      = 16'd0;
+      assign l1_wear_head      = 15'd0;
       assign l1_wear_head_col  = 10'd0;
-      assign l1_wear_gauge     = 16'd0;
+      assign l1_wear_gauge     = 15'd0;
       assign l1_wear_gauge_col = 10'd0;
       assign lane1_tw_rdata    = lane0_tw_rdata;
       assign scan_out[3:2]     = 2'b00;

@@ -15,7 +15,7 @@ name = "shift"
 sdc = ["constraints/rpe_lane.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after placement"
