@@ -1090,6 +1090,7 @@ module rpe_tb;
       ring_rst_n = 1'b0;
       reset_reg_model();
       repeat (8) @(negedge ring_clk);
+      wait (rst_low_edges >= 16);
       ring_release_request = 1'b1;
       @(negedge ring_clk);
       rst_release_request = 1'b1;
@@ -1155,7 +1156,51 @@ module rpe_tb;
       if (stall_mode)
         note($sformatf("result port held %0d cycles in all, longest stall %0d cycles", stall_cycles, longest_stall));
       stall_mode = 1'b0;
+      if (test_name == "single")
+        cut_registration(0);
       check_end_state(last_u == 1023);
+    endtask
+
+    // Hold rst_n low over exactly one clk edge. The wait that follows lets the ring see the
+    // link close, because STATUS may not show such a short reset at all.
+    static task automatic pulse_rst_n();
+      #1.0;
+      rst_n = 1'b0;
+      rst_release_request = 1'b1;
+      wait (rst_n);
+      repeat (6) @(negedge ring_clk);
+    endtask
+
+    // Send the first profile of a segment alone and cut its registration with a one-cycle
+    // rst_n, then send the whole segment again. Pipeline state left from the cut pass must
+    // not reach the first pass after the reset.
+    static task automatic cut_registration(int segment);
+      int first;
+      first = 0;
+      while (first < segment_stripe[segment].size() && !segment_stripe[segment][first][40])
+        first++;
+      if (segment_stripe[segment].size() < first + 1024) begin
+        fail($sformatf("segment %0d holds no complete profile to cut", segment));
+        return;
+      end
+      note($sformatf("sending profile 0 of segment %0d again, to be cut by rst_n", segment));
+      start_stream(segment, STREAM_FULL);
+      stream = stream[first:first + 1023];
+      wait_stream_done(4 * PROFILE_PERIOD, "profile to cut");
+
+      // Pulse rst_n in the middle of the last pass
+      wait_clk(400);
+      @(negedge clk);
+      pulse_rst_n();
+      note("one-cycle rst_n 400 cycles after the last column");
+      if (expect_q.size() != 0)
+        fail($sformatf("%0d result words expected across the cut", expect_q.size()));
+      profiles_expected = 0;
+      flags_seen = 16'd0;
+      mark_seen = 1'b0;
+      wait_status(ST_ENABLED | ST_UPDATE | ST_CLK_RESET | ST_FIFO_OPEN, ST_ENABLED | ST_FIFO_OPEN, 40,
+                  "engine enabled again after a one-cycle rst_n");
+      run_segment(segment, "after the cut");
     endtask
 
     // Marked calibration nodes, which revision A ignores
@@ -1799,6 +1844,58 @@ module rpe_tb;
       run_segment(0, "after discard");
       note("FIFO-full refusal cannot be reached at the ring rate; every table write above was answered");
       check_end_state(last_u == 1023);
+
+      set_enable(1'b0);
+      cut_table_writes(60, 48);
+    endtask
+
+    // Write a design-profile word and pulse rst_n for one clk cycle a growing number of clk
+    // cycles after its last flit. Every cut word must be written whole or not at all, and
+    // the same in both lanes.
+    static task automatic cut_table_writes(int address, int count);
+      logic [63:0] held;
+      int          written;
+      int          discarded;
+      held = table_words[address];
+      written = 0;
+      discarded = 0;
+      note($sformatf("table writes to address %0d cut by a one-cycle rst_n, %0d delays", address, count));
+      for (int delay = 0; delay < count; delay++) begin
+        int          tag;
+        int          last_seq;
+        answer_t     answer;
+        logic [63:0] fresh;
+        logic [63:0] word0;
+        logic [63:0] word1;
+        fresh = ~held ^ {16'(delay), 16'(delay), 16'(delay), 16'(delay)};
+        wait_status(ST_IDLE | ST_FIFO_OPEN | ST_CLK_RESET, ST_IDLE | ST_FIFO_OPEN, 20,
+                    "table FIFO open before a cut write");
+        ring_push(packet(header(OP_TABLE, 4), 16'(address), fresh), tag, last_seq);
+        wait (ring_drive_seq >= last_seq);
+        wait_clk(delay);
+        pulse_rst_n();
+        ring_collect(tag, last_seq, answer);
+        void'(check_answer(answer, 1'b0, "table write cut by rst_n"));
+        wait_status(ST_CLK_RESET | ST_FIFO_OPEN | ST_IDLE, ST_FIFO_OPEN | ST_IDLE, 20,
+                    "clk domain back after the cut");
+        read_back_served(SRC_LANE0, 0, address, 1'b0, word0, "lane 0 read-back after the cut");
+        read_back_served(SRC_LANE1, 0, address, 1'b0, word1, "lane 1 read-back after the cut");
+        if (word0 !== word1) begin
+          fail($sformatf("cut write at delay %0d: lane 0 holds %h, lane 1 %h", delay, word0, word1));
+        end else if (word0 === fresh) begin
+          written++;
+          held = fresh;
+        end else if (word0 === held) begin
+          discarded++;
+        end else begin
+          fail($sformatf("cut write at delay %0d left %h, neither the old %h nor the new %h", delay, word0, held,
+                         fresh));
+        end
+      end
+      table_words[address] = held;
+      note($sformatf("cut table writes: %0d written whole, %0d discarded", written, discarded));
+      if (written == 0 || discarded == 0)
+        fail("the delays of the cut writes do not span the write into the lanes");
     endtask
 
   endclass
@@ -1835,7 +1932,7 @@ module rpe_tb;
     sent = ring_hist_1;
 
     // Check the flit driven two cycles ago
-    if (ring_outputs_armed && $isunknown({ring_out_valid, ring_out_sop, ring_out_data}))
+    if ((ring_outputs_armed && $isunknown(ring_out_data)) || $isunknown({ring_out_valid, ring_out_sop}))
       steps::fail($sformatf("ring output unknown: valid %b sop %b data %h", ring_out_valid, ring_out_sop,
                             ring_out_data));
     if (!ring_rst_n) begin
@@ -1908,6 +2005,15 @@ module rpe_tb;
     last_sample = res_last;
     data_sample = res_data;
 
+    // Ignore the clk outputs at power-up until the third clk edge with rst_n low. The
+    // synchronizer asserts the reset only then, so the flops still hold arbitrary values.
+    if (!clk_outputs_armed) begin
+      ready_sample = 1'b0;
+      valid_sample = 1'b0;
+      last_sample = 1'b0;
+      data_sample = 64'd0;
+    end
+
     // Check for unknown outputs once reset has acted
     if (clk_outputs_armed && $isunknown({stripe_ready, res_valid, res_last, res_data, scan_out}))
       steps::fail($sformatf("clk output unknown: stripe_ready %b res_valid %b res_last %b res_data %h scan_out %h",
@@ -1974,8 +2080,8 @@ module rpe_tb;
 
     // Outputs come from flip-flops, so the new inputs must not reach them
     #0.1;
-    if (stripe_ready !== ready_sample || res_valid !== valid_sample || res_last !== last_sample ||
-        res_data !== data_sample)
+    if (clk_outputs_armed && (stripe_ready !== ready_sample || res_valid !== valid_sample ||
+                              res_last !== last_sample || res_data !== data_sample))
       steps::fail("stripe_ready or a result output changed with the inputs between clock edges");
   end
 

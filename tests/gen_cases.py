@@ -353,6 +353,67 @@ def marked_nodes(nodes, marks):
             for i, column in enumerate(nodes)]
 
 
+def slope_carry_normal(y, z, near, reach=2048):
+    """Normal close to near for which the angle product of the point (y, z) at pose 0 sits
+    just below a carry, in both its rounding to g3 and the rounding of g3 to h(g3).
+
+    The product nz * yr - ny * zr plus the rounding constant 2^15 then ends in 255 or less
+    below a multiple of 2^16, and g3 ends in 127 modulo 256, so an error of 2^8 in the
+    product moves g3 by one and h(g3) by one.
+    """
+    yr, zr = 4 * y, 4 * z
+    steps = np.arange(-reach, reach, dtype=np.int64)
+    best = None
+    for start in range(0, len(steps), 256):
+        ny = near[0] + steps[start:start + 256, None]
+        nz = near[1] + steps[None, :]
+        total = nz * yr - ny * zr + 32768
+        hits = ((total & 0xFFFF) >= 0xFF00) & (((total >> 16) & 0xFF) == 127)
+        hits &= (np.abs(ny) < 32768) & (np.abs(nz) < 32768)
+        for row, column in zip(*np.nonzero(hits)):
+            distance = int(steps[start + row]) ** 2 + int(steps[column]) ** 2
+            if best is None or distance < best[0]:
+                best = (distance, int(ny[row, 0]), int(nz[0, column]))
+    return None if best is None else best[1:]
+
+
+def tune_slope_bins(columns, cal_words, table, taken, residuals=(48, -72, 96, -120)):
+    """Retune the table bin of every window point of one profile with slope_carry_normal,
+    with d set so that the residuals of the points cycle through the given values."""
+    cal = rpe.Calibration(cal_words)
+    profile = rpe.frame_stream(columns + [rpe.Column(1, 0, 0, 0, 0)])[0][0]
+    points = rpe.profile_points(profile, cal)
+    window = rpe.anchor(points)
+    tuned = []
+    for u in sorted(set(sum(rpe.window_columns(window), []))):
+        point = points[u]
+        k = (4 * point.y + 32768) >> 8
+        if point.quality == rpe.REJECT or not 0 <= k <= 255 or k in taken:
+            continue
+        ny, nz, _, region = rpe.unpack_table(table[k])
+        normal = slope_carry_normal(point.y, point.z, (ny, nz))
+        if normal is None:
+            continue
+        residual = residuals[len(tuned) % len(residuals)]
+        d = rpe.rnd(normal[0] * 4 * point.y + normal[1] * 4 * point.z, 14) - residual
+        table[k] = rpe.pack_table(normal[0], normal[1], d,
+                                  rpe.REGION_OTHER if region == rpe.REGION_NONE else region)
+        taken.add(k)
+        tuned.append((u, k))
+    return tuned
+
+
+def lit_only(columns):
+    """Dark spans of a scene that shows the laser in the given columns alone."""
+    spans = []
+    low = 0
+    for u in sorted(columns):
+        if u > low:
+            spans.append((low, u))
+        low = u + 1
+    return tuple(spans + [(low, 1024)])
+
+
 # Case files
 
 @dataclass
@@ -549,7 +610,9 @@ def case_edges():
               Scene(0.2, 0.3, 0.002, dark=((44, 1024),)),
               Scene(2.5, -1.5, 0.02),
               Scene(0.0, 0.0, 0.2),
-              Scene(0.0, 20.0, 0.0)]
+              Scene(0.0, 20.0, 0.0),
+              Scene(0.0, 70.0, 0.0),
+              Scene(0.0, 0.0, -0.3)]
     for scene in scenes:
         scene.surface = surface
         scene.lateral = lateral
@@ -574,7 +637,10 @@ def case_edges():
         "Profile 3: laser seen only from column 980 on (windows clamped at 896 and overlapping).",
         "Profile 4: laser seen only below column 44 (field window clamped at 0).",
         "Profile 5: %s, one ridge off, so it settles 4 mm away." % scenes[5].describe(),
-        "Profiles 6 and 7: %s and %s, large steps." % (scenes[6].describe(), scenes[7].describe())]
+        "Profiles 6 and 7: %s and %s, large steps." % (scenes[6].describe(), scenes[7].describe()),
+        "Profiles 8 and 9: %s and %s. The first step of profile 8 exceeds the 16 bits of the "
+        "last step in word 7, and profile 9 runs into the angle limit from below." % (
+            scenes[8].describe(), scenes[9].describe())]
     return case
 
 
@@ -679,11 +745,27 @@ def case_single():
         nodes[27][j] = (-250 * 2048, nodes[27][j][1], 0)
         nodes[29][j] = (250 * 2048, nodes[29][j][1], 0)
 
-    # Give two field-window bins a normal at the top of the Q2.14 range
+    # Take node column 12 below the point range too, under the field window
+    for j in range(32):
+        nodes[12][j] = (nodes[12][j][0], -250 * 2048, 0)
+
+    # Give field-window bins a normal at the top of the Q2.14 range, so the points
+    # below the range reach h(g3) = 128
     table = design_table()
-    for k in (90, 91):
+    steep = list(range(90, 92)) + list(range(97, 105))
+    for k in steep:
         y_centre = -64.0 + 0.5 * k + 0.25
         table[k] = rpe.pack_table(32767, 0, int(round(512 * 2.0 * y_centre)), 0)
+
+    # Give a gauge-window bin nz at the top of the range
+    table[148] = rpe.pack_table(0, 32767, 0, 0)
+
+    # Light a few window columns of one more profile and tune their bins
+    sparse = Scene(0.25, -0.15, 0.002,
+                   dark=lit_only(list(range(500, 521)) + [330, 331, 340, 341, 430, 431, 440, 441,
+                                                          600, 601, 630, 631, 660, 661, 690, 691]))
+    columns = profiles(scenes + [sparse], rng)
+    tuned = tune_slope_bins(columns[3 * 1024:], rpe.cal_image(nodes), table, set(steep + [148]))
 
     case = Case("single", "Rail profiles registered with one iteration, so the pose is the first "
                 "step and shows the normal matrix directly. Node column 2 carries z and "
@@ -691,10 +773,18 @@ def case_single():
                 "both ways. Table entries 90 and 91 hold ny = 32767, which the rounding of h(g) "
                 "holds at 127. "
                 "The even columns from 840 on are flat and rejected, so only lane 1 sees "
-                "clamped table indices.",
+                "clamped table indices. Node column 12 carries z below the range and table "
+                "entries 97 to 104 hold ny = 32767, so the field-window points there give "
+                "h(g3) up to 128. Entry 148 holds nz = 32767. Profile 3 shows the laser in a few "
+                "columns only, and entries %s are tuned so that each of its window points has "
+                "an angle product just below a carry into g3 and into h(g3)." % ", ".join(
+                    str(k) for _, k in sorted(tuned, key=lambda item: item[1])),
                 rpe.Config(1, 0, 128), rpe.cal_image(nodes), table)
-    case.segments.append(Segment(profiles(scenes, rng), "Sent once."))
-    case.notes = scene_notes(scenes)
+    case.segments.append(Segment(columns, "Sent once, then profile 0 again, which a one-cycle "
+                                 "rst_n cuts during its registration, then all again."))
+    case.notes = scene_notes(scenes + [sparse]) + [
+        "Profile 3 window points (column in table entry): %s." % ", ".join(
+            "%d in %d" % item for item in tuned)]
     return case
 
 

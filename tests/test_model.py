@@ -192,3 +192,32 @@ def test_case_files_match_model(name):
         results = rpe.run_stream(entries, image, table, config, revision_b)
         words = [word for result in results for word in result.words]
         assert words == read_hex(folder, expect), "%s %s" % (name, expect)
+
+
+@pytest.mark.parametrize("name", ["single", "dense"])
+def test_later_case_files_match_model(name):
+    test_case_files_match_model(name)
+
+
+def test_single_case_reaches_lane_corners():
+    # Window points of the first pass must include some whose h(g3) holds the Booth digit -2
+    # in bits 7:5, and some whose angle product sits just below a carry into g3 and h(g3)
+    folder = os.path.join(CASES, "single")
+    cal = rpe.Calibration(read_hex(folder, "cal.hex"))
+    table = [rpe.unpack_table(word) for word in read_hex(folder, "table.hex")]
+    threshold = rpe.Config(*read_hex(folder, "config.hex")).threshold
+    entries = [rpe.decode_stripe(word) for word in read_hex(folder, "stripe.hex")]
+    digit_points = 0
+    carry_points = 0
+    for profile in rpe.frame_stream(entries)[0]:
+        points = rpe.profile_points(profile, cal)
+        for u in set(sum(rpe.window_columns(rpe.anchor(points)), [])):
+            lane = rpe.lane_point(rpe.Pose(), table, points[u])
+            if points[u].quality == rpe.REJECT or lane.region == rpe.REGION_NONE or abs(lane.r) >= 4 * threshold:
+                continue
+            ny, nz = table[rpe.clamp(lane.kraw, 0, 255)][:2]
+            product = nz * lane.yr - ny * lane.zr + 32768
+            digit_points += (min(rpe.rnd(lane.g[2], 8), 511) >> 5 & 7) == 4
+            carry_points += (product & 0xFFFF) >= 0xFF00 and (product >> 16 & 0xFF) == 127
+    assert digit_points >= 8
+    assert carry_points >= 4
