@@ -4,7 +4,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 .PHONY: all test ci cases cases-check model-test lint signoff-function signoff-early \
-        signoff-early-lane signoff-early-top floorplan-check clean
+        signoff-early-lane signoff-early-top floorplan-check clean signoff signoff-lane \
+        signoff-top own-checks xcheck scan-flush flat-timing ir-sum utilization outline \
+        clock-report
 
 all: test
 
@@ -30,12 +32,13 @@ cases-check:
 # Lint of the whole RTL with the kit's SRAM and clock-gate models
 SRAM_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CELL_UDP = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
 	  --top-module rpe_top rtl/*.v \
 	  $(SRAM_MODEL)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  +define+FUNCTIONAL $(CELL_MODEL) -Wno-fatal 2>&1 | tee build/lint.log | grep -E "^%Error" && exit 1 || true
+	  +define+FUNCTIONAL $(CELL_UDP) $(CELL_MODEL) -Wno-fatal 2>&1 | tee build/lint.log | grep -E "^%Error" && exit 1 || true
 
 # Sign-off groups that CI runs on every landing
 signoff-function:
@@ -52,6 +55,50 @@ signoff-early-top: top-synth
 
 floorplan-check: lane-place
 	CHECK_LEVEL=rpe_lane openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Whole sign-off of both levels from a clean checkout, then the project's
+# own checks. It takes hours and runs outside CI.
+signoff: signoff-lane signoff-top own-checks
+
+signoff-lane: lane-final
+	signoff run signoff/rpe_lane.toml
+
+signoff-top: top-final
+	signoff run signoff/rpe_top.toml
+
+own-checks: xcheck scan-flush flat-timing ir-sum utilization clock-report
+
+# Four-state simulation of the RTL after reset
+xcheck:
+	bash scripts/xcheck.sh
+
+# Shift through every scan chain of both routed netlists
+scan-flush: lane-final top-final
+	$(PYTHON) scripts/scan_flush.py rpe_lane $(LANE_RESULTS)/6_final.v
+	$(PYTHON) scripts/scan_flush.py rpe_top $(TOP_RESULTS)/6_final.v --lane $(LANE_RESULTS)/6_final.v
+
+# Flat timing of both levels from sign-off's netlists and parasitics
+flat-timing: flow-views
+	bash scripts/flat_timing.sh
+
+# Summed static drop of lane and top from their sign-off reports
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py
+
+# Starting utilization against the outline, and the outline it asks for
+utilization:
+	$(PYTHON) scripts/utilization.py
+
+outline:
+	$(PYTHON) scripts/utilization.py --derive
+
+# Clock tree figures of both levels, a session for each corner
+CLOCK_STAGE ?= 6_final
+clock-report: lane-final top-final
+	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_slow CORNERS=slow CLOCK_STAGE=$(CLOCK_STAGE)
+	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_fast CORNERS=fast CLOCK_STAGE=$(CLOCK_STAGE)
+	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_slow CORNERS=slow CLOCK_STAGE=$(CLOCK_STAGE)
+	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_fast CORNERS=fast CLOCK_STAGE=$(CLOCK_STAGE)
 
 clean:
 	rm -rf build/*

@@ -533,6 +533,11 @@ SRAM enables are cleared first, and the logic that feeds the SRAM inputs one
 cycle later, so no SRAM sees a partly reset address or write enable. In
 test_mode both synchronizers are bypassed.
 
+At power-up the flip-flops hold arbitrary values, so the clk outputs
+(stripe_ready, res_valid and res_last) are undefined until the third clk edge
+with rst_n low. Hold rst_n low for at least 16 clk cycles with the clock
+running, and ignore the result port until then.
+
 A reset of one domain alone leaves the other domain's state and every SRAM's
 contents intact.
 
@@ -580,8 +585,8 @@ total, against 2,100                                           2,020
 
 The table is the plan's worst case. The RTL takes 21 cycles from a column to
 its point written (stripe input 2, fit 6, calibration 11, point buffer 2),
-203 cycles for each iteration (solve and pose update 47, lane drain 13) and
-539 for the last pass.
+205 cycles for each iteration (solve and pose update 48, lane drain 13) and
+540 for the last pass.
 
 The lanes are busy for about 1,980 cycles of each profile, so the engine
 sustains one profile per 2,048 cycles with the stripe offered every cycle. The

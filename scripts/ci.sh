@@ -29,6 +29,9 @@ step() {
 step model-test make model-test
 step cases-check make cases-check
 
+# Four-state simulation of the RTL after reset
+step xcheck make xcheck
+
 # Sign-off function groups at both levels
 step signoff-lane signoff run signoff/rpe_lane.toml --only lock,design,bench,mutants --out build/ci/signoff-rpe_lane
 step signoff-top signoff run signoff/rpe_top.toml --only lock,design,bench,mutants --out build/ci/signoff-rpe_top
