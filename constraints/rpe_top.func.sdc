@@ -75,7 +75,9 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 # Core reset
 # rst_n is asynchronous to clk and reaches only the first stage of its
 # synchronizer in operation, so its path is bounded by one period and has
-# no hold check.
+# no hold check. It is given the clock edge as its arrival, so that the
+# synchronizer's first stage is not an unclocked endpoint.
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 7.0
 set_false_path -hold -from [get_ports rst_n]
 

@@ -11,6 +11,7 @@ FLOW_STAMPS = build/flow/stamps/$(FLOW_VARIANT)
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 LANE_RESULTS = build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/$(FLOW_VARIANT)
 LANE_REPORTS = build/flow/rpe_lane/reports/ihp-sg13g2/rpe_lane/$(FLOW_VARIANT)
+TOP_RESULTS = build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(FLOW_VARIANT)
 TOP_REPORTS = build/flow/rpe_top/reports/ihp-sg13g2/rpe_top/$(FLOW_VARIANT)
 
 .PHONY: lane-synth lane-place lane-abstract top-synth top-place flow-views FORCE
@@ -150,7 +151,7 @@ $(FLOW_STAMPS)/top-synth.done: $(FLOW_STAMPS)/top-synth.sum $(FLOW_STAMPS)/lane-
 top-synth: $(FLOW_STAMPS)/top-synth.done
 
 # Top floorplan, grid and placement, every stage saved
-TOP_PLACE_INPUTS = $(FLOW_SETTINGS) flow/rpe_top/config.mk flow/scripts/macros_top.tcl \
+TOP_PLACE_INPUTS = $(FLOW_SETTINGS) flow/rpe_top/config.mk flow/scripts/floorplan_top.tcl flow/scripts/macros_top.tcl \
                    flow/scripts/pins_top.tcl flow/scripts/pdn_top.tcl
 
 $(FLOW_STAMPS)/top-place.sum: FORCE

@@ -76,9 +76,8 @@ set core_y [um [$core yMin]]
 set core_width [um [$core dx]]
 set halo 8.0
 
-# The outline is set at RTL freeze. Until then its aspect ratio, height and
-# utilization are reported and not held.
-set outline_frozen 0
+# The outline is fixed at RTL freeze, and its figures are held
+set outline_frozen 1
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Collect cells and macros
@@ -170,16 +169,25 @@ if {$intruders == 0} {
 }
 
 if {$level eq "rpe_top"} {
-  # Outline
-  expect "core width" $core_width 1975.0 1.0
+  # Outline of the RTL freeze. The starting utilization is held by
+  # scripts/utilization.py, from the synthesized netlists.
+  outline "core width" $core_width 2269.92 0.01
+  outline "core height" [um [$core dy]] 1818.18 0.01
   outline "die aspect ratio" [expr {[um [$die dx]] / double([um [$die dy]])}] 1.25 0.01
-  outline "core height" [um [$core dy]] 1580.0 1.0
-  outline "utilization in percent" $utilization 52.0 2.0
-  note [format "cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+  note [format "placed cells %.0f um2, macros %.0f um2, %.1f%% of the core" $cell_area $macro_area $utilization]
 
-  # Rows and columns of the plan, core-relative: bottom edge, pin side
-  set rows {R1 {0.0 north} R2 {300.0 south} R3 {431.0 north} R4 {731.0 south}}
-  set spine_west 990.0
+  # Rows and columns of the plan, core-relative: bottom edge, pin side. The
+  # lane band lies along the north edge, the CAL and PB channels share the
+  # rest equally, 12 um lie between R2 and R3 and below the lanes, and the
+  # spine is 400 um wide.
+  set sram_height 118.78
+  set lane_band [expr {[um [$core dy]] - 880.74}]
+  set row4 [expr {$lane_band - 12.0 - $sram_height}]
+  set channel [expr {($row4 - 3 * $sram_height - 12.0) / 2}]
+  set row2 [expr {$sram_height + $channel}]
+  set row3 [expr {$row2 + $sram_height + 12.0}]
+  set rows [list R1 {0.0 north} R2 [list $row2 south] R3 [list $row3 north] R4 [list $row4 south]]
+  set spine_west [expr {$core_width - 784.48 - 400.0}]
   set count 0
   foreach macro $macros {
     set name [$macro getName]
@@ -189,7 +197,7 @@ if {$level eq "rpe_top"} {
     set y [expr {[um [$box yMin]] - $core_y}]
     if {[$master getName] eq "rpe_lane"} {
       set column [expr {[string match *u_lane0* $name] ? 0 : 1}]
-      expect "$name bottom" $y 862.0 0.01
+      expect "$name bottom" $y $lane_band 0.01
       if {$column == 0} {
         expect "$name east edge at the spine" [expr {$x + [um [$master getWidth]]}] $spine_west 0.01
         set wanted R0
@@ -246,12 +254,12 @@ if {$level eq "rpe_top"} {
   }
 
   # Pin sides: edge and core-relative span of each group
-  set groups {
-    {stripe_valid stripe_sop stripe_ready stripe_row* stripe_im*} west 119 300
-    {stripe_i0* stripe_ip*} west 550 731
-    {res_*} east 550 731
-    {ring_* clk ring_clk rst_n test_mode scan_*} north 990 1175
-  }
+  set spine_east [expr {$spine_west + 400.0}]
+  set groups [list \
+    {stripe_valid stripe_sop stripe_ready stripe_row* stripe_im*} west $sram_height $row2 \
+    {stripe_i0* stripe_ip*} west [expr {$row3 + $sram_height}] $row4 \
+    {res_*} east [expr {$row3 + $sram_height}] $row4 \
+    {ring_* clk ring_clk rst_n test_mode scan_*} north $spine_west $spine_east]
   foreach {patterns edge low high} $groups {
     set wrong {}
     set total 0

@@ -17,10 +17,15 @@ BLOCK_FAST_VIEWS = $(LANE_VIEWS)/rpe_lane_fast.lib
 BLOCK_TYP_VIEWS = $(LANE_VIEWS)/rpe_lane_typ.lib
 
 # Outline
-# The plan's columns set the width. The core is as high as the lane band
-# needs: it starts at 862 um and holds the lane, which is 880.74 um high.
-export DIE_AREA = 0 0 2000.16 1769.04
-export CORE_AREA = 12.48 11.34 1987.68 1757.70
+# Fixed at RTL freeze: 52% starting utilization (standard cells of both
+# levels without synthesis buffers, and the ten SRAMs, over the core) at
+# 1.25:1, on the placement grid. scripts/utilization.py --derive gives it.
+export DIE_AREA = 0 0 2294.88 1840.86
+export CORE_AREA = 12.48 11.34 2282.40 1829.52
+
+# The spine between the macro columns holds the final interpolation, the
+# sequencer, the solver and the ring node
+export SPINE_WIDTH = 400
 export MACRO_PLACEMENT_TCL = flow/scripts/macros_top.tcl
 export IO_CONSTRAINTS = flow/scripts/pins_top.tcl
 export PDN_TCL = flow/scripts/pdn_top.tcl
@@ -28,4 +33,11 @@ export PDN_TCL = flow/scripts/pdn_top.tcl
 # Placement
 # Scan chains of each clock. Chain 7 holds the ring_clk flops.
 export SCAN_CHAINS = clk {0 1 2 3 4 5 6} ring_clk 7
+# Chains 0 to 3 pass through a lane chain of 1,083 flops (the lane's stitch
+# report), so they take that many fewer top flops
+export SCAN_BLOCK_FLOPS = 1083
 export PLACE_DENSITY = 0.66
+
+# Clock tree
+# Leaves of six sinks keep two free sinks on every leaf, the ECO site's too
+export CTS_CLUSTER_SIZE = 6

@@ -20,16 +20,16 @@ proc place_in_core {inst x y orientation} {
 }
 
 # Rows south to north: bottom edge in the core and the side the pins face
-set rows {
-  R1 0.0   north
-  R2 300.0 south
-  R3 431.0 north
-  R4 731.0 south
-}
-
-# Columns: the west one ends at the spine, the east one at the core edge
-set spine_west 990.0
-set lane_band 862.0
+source flow/scripts/floorplan_top.tcl
+set rows [list \
+  R1 0.0      north \
+  R2 $fp_row2 south \
+  R3 $fp_row3 north \
+  R4 $fp_row4 south]
+set spine_west $fp_spine_west
+set lane_band $fp_lane_band
+puts [format "Channels %.2f um high, lane band from %.2f um, spine from %.2f um" \
+  $fp_channel $fp_lane_band $fp_spine_west]
 
 # Find the SRAMs by master and name. A calibration bank's column is its
 # j parity and its row its i parity. A point buffer's column is its bank
