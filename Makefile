@@ -42,8 +42,8 @@ lint:
 
 # Sign-off groups that CI runs on every landing
 signoff-function:
-	signoff run signoff/rpe_lane.toml --only lock,design,bench,mutants --out build/signoff-ci/rpe_lane
-	signoff run signoff/rpe_top.toml --only lock,design,bench,mutants --out build/signoff-ci/rpe_top
+	signoff run signoff/rpe_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/rpe_lane
+	signoff run signoff/rpe_top.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/rpe_top
 
 signoff-early: signoff-early-lane signoff-early-top
 

@@ -650,31 +650,37 @@ passes only through the gaps between macros, so the macros form two columns
 with a vertical spine between them.
 
 ================== ===============================================================
-Region             Place (core 1,975 x 1,580 um, first estimate)
+Region             Place (core 2,269.92 x 1,818.18 um, fixed at RTL freeze)
 ================== ===============================================================
-west strip         x 0 to 190: stripe_in at the west edge, fit and divider
-west macro column  x 190 to 990, macros with a halo of at least 8 um
-spine              x 990 to 1,175: clock trunk, north-south buses, final
-                   interpolation, clk status register, sequencer and solver,
-                   ring node at the north edge
-east macro column  x 1,175 to 1,975, macros flush with the east edge
+west strip         x 0 to 292: stripe_in at the west edge, fit and divider
+west macro column  x 292.48 to 1,077.44, macros 8 um (the halo) west of the
+                   spine; u_lane0 from x 285.2 to the spine
+spine              x 1,085.44 to 1,485.44 (400 um): clock trunk, north-south
+                   buses, final interpolation, clk status register, sequencer
+                   and solver, ring node at the north edge
+east macro column  x 1,485.44 to 2,269.92, macros flush with the east edge
 ================== ===============================================================
 
-====== ============== ================== ================== ==========
-Row    y (um)         West column        East column        Pins face
-====== ============== ================== ================== ==========
-R1     0 to 119       u_cal_bank1 (MX)   u_cal_bank3 (R180) north
-CAL    119 to 300     capture, x-interp  capture, x-interp
-R2     300 to 419     u_cal_bank0 (R0)   u_cal_bank2 (MY)   south
-R3     431 to 550     u_pbuf0_bank0 (MX) u_pbuf0_bank1      north
-                                         (R180)
-PB     550 to 731     point-buffer write point-buffer
-                      and read, anchor   write and read,
-                                         result at east end
-R4     731 to 850     u_pbuf1_bank0 (R0) u_pbuf1_bank1 (MY) south
-lanes  862 to 1,580   u_lane0            u_lane1 (mirrored
-                                         about y)
-====== ============== ================== ================== ==========
+Rows follow from the outline by rule: the lane band lies along the north edge
+of the core, R4 lies 12 um below it, the CAL and PB channels share the height
+that is left equally (219.16 um each), and 12 um separate R2 from R3. All
+figures are core-relative.
+
+====== ================ ================== ================== ==========
+Row    y (um)           West column        East column        Pins face
+====== ================ ================== ================== ==========
+R1     0 to 118.78      u_cal_bank1 (MX)   u_cal_bank3 (R180) north
+CAL    118.78 to 337.94 capture, x-interp  capture, x-interp
+R2     337.94 to 456.72 u_cal_bank0 (R0)   u_cal_bank2 (MY)   south
+R3     468.72 to 587.50 u_pbuf0_bank0 (MX) u_pbuf0_bank1      north
+                                           (R180)
+PB     587.50 to 806.66 point-buffer write point-buffer
+                        and read, anchor   write and read,
+                                           result at east end
+R4     806.66 to 925.44 u_pbuf1_bank0 (R0) u_pbuf1_bank1 (MY) south
+lanes  937.44 to        u_lane0            u_lane1 (mirrored
+       1,818.18                            about y)
+====== ================ ================== ================== ==========
 
 The east column is mirrored about y, so the bit 63 and high data pins of every
 macro lie next to the spine. Each lane keeps its table along its north edge
@@ -683,9 +689,10 @@ spine. The stripe pins lie on the west edge at the height of the CAL and PB
 channels, the result pins on the east edge at the PB channel, and the ring,
 clock, reset, test and scan pins on the north edge at the spine.
 
-The outline is set at RTL freeze from 52% utilization (standard cells of both
-levels and the SRAMs over the core) and then stays fixed. The lane band's
-height follows from the lane's measured area.
+The outline was set at RTL freeze from 52% utilization (standard cells of both
+levels without synthesis buffers, and the SRAMs, over the core) at 1.25:1 and
+stays fixed: the die is 2,294.88 x 1,840.86 um (4.22 mm2) and the core
+2,269.92 x 1,818.18 um. The lane is 880.74 um high and sets the lane band.
 
 Power grid
 ----------

@@ -165,3 +165,30 @@ $(FLOW_STAMPS)/top-place.done: $(FLOW_STAMPS)/top-place.sum $(FLOW_STAMPS)/top-s
 	touch $@
 
 top-place: $(FLOW_STAMPS)/top-place.done
+
+# Global-route records: congestion map, overflow by layer and pin access
+GRT_RECORD_DIR ?= build/records
+LANE_LOGS = build/flow/rpe_lane/logs/ihp-sg13g2/rpe_lane/$(FLOW_VARIANT)
+TOP_LOGS = build/flow/rpe_top/logs/ihp-sg13g2/rpe_top/$(FLOW_VARIANT)
+.PHONY: lane-grt-record top-grt-record
+lane-grt-record: lane-grt
+	@mkdir -p $(GRT_RECORD_DIR)
+	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/report_grt.tcl RUN_LOG_NAME_STEM=grt_record \
+	  GRT_RECORD=$(abspath $(GRT_RECORD_DIR))/rpe_lane_grt
+	bash scripts/grt_record.sh rpe_lane $(LANE_LOGS) $(GRT_RECORD_DIR)/rpe_lane_grt
+
+top-grt-record: top-grt
+	@mkdir -p $(GRT_RECORD_DIR)
+	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/report_grt.tcl RUN_LOG_NAME_STEM=grt_record \
+	  GRT_RECORD=$(abspath $(GRT_RECORD_DIR))/rpe_top_grt
+	bash scripts/grt_record.sh rpe_top $(TOP_LOGS) $(GRT_RECORD_DIR)/rpe_top_grt
+
+# Pictures of the routed levels
+.PHONY: lane-final-image top-final-image
+lane-final-image: lane-final
+	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/image.tcl RUN_LOG_NAME_STEM=6_image IMAGE_STAGE=6_final \
+	  PLACE_IMAGE=$(abspath build/flow/rpe_lane_final.png)
+
+top-final-image: top-final
+	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/image.tcl RUN_LOG_NAME_STEM=6_image IMAGE_STAGE=6_final \
+	  PLACE_IMAGE=$(abspath build/flow/rpe_top_final.png)

@@ -32,9 +32,9 @@ step cases-check make cases-check
 # Four-state simulation of the RTL after reset
 step xcheck make xcheck
 
-# Sign-off function groups at both levels
-step signoff-lane signoff run signoff/rpe_lane.toml --only lock,design,bench,mutants --out build/ci/signoff-rpe_lane
-step signoff-top signoff run signoff/rpe_top.toml --only lock,design,bench,mutants --out build/ci/signoff-rpe_top
+# Sign-off function groups at both levels, coverage from RTL freeze on
+step signoff-lane signoff run signoff/rpe_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-rpe_lane
+step signoff-top signoff run signoff/rpe_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-rpe_top
 
 # Flow of the lane through placement, and the top's synthesis
 step lane-place make lane-place

@@ -1,6 +1,8 @@
-# Placement picture
+# Layout picture of a stage
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+# IMAGE_STAGE names the database, the placed one by default
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Start near 480 pixels across and coarsen until the file is under 200 kB
 set die [[ord::get_db_block] getDieArea]
