@@ -94,11 +94,15 @@ outline:
 
 # Clock tree figures of both levels, a session for each corner
 CLOCK_STAGE ?= 6_final
+# The ECO site: the quality register after the capture and the clk status register
+ECO_SITE_CELLS = u_cal.quality5* u_status.*
 clock-report: lane-final top-final
 	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_slow CORNERS=slow CLOCK_STAGE=$(CLOCK_STAGE)
 	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_fast CORNERS=fast CLOCK_STAGE=$(CLOCK_STAGE)
-	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_slow CORNERS=slow CLOCK_STAGE=$(CLOCK_STAGE)
-	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_fast CORNERS=fast CLOCK_STAGE=$(CLOCK_STAGE)
+	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_slow CORNERS=slow CLOCK_STAGE=$(CLOCK_STAGE) \
+	  CLOCK_NEAR_CELLS="$(ECO_SITE_CELLS)" CLOCK_NEAR_UM=100
+	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_fast CORNERS=fast CLOCK_STAGE=$(CLOCK_STAGE) \
+	  CLOCK_NEAR_CELLS="$(ECO_SITE_CELLS)" CLOCK_NEAR_UM=100
 
 clean:
 	rm -rf build/*

@@ -101,15 +101,17 @@ endef
 CTS_INPUTS = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 GRT_INPUTS = flow/scripts/global_route.tcl
 FINAL_INPUTS = flow/common.mk
+# The flow's do-route would run global routing again
+ROUTE_TARGETS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 .PHONY: lane-cts lane-grt lane-route lane-final top-cts top-grt top-route top-final
 $(eval $(call flow_stage,lane,cts,place,do-cts,$(CTS_INPUTS) constraints/rpe_lane.func.sdc))
 $(eval $(call flow_stage,lane,grt,cts,do-grt,$(GRT_INPUTS)))
-$(eval $(call flow_stage,lane,route,grt,do-route,$(FINAL_INPUTS)))
+$(eval $(call flow_stage,lane,route,grt,$(ROUTE_TARGETS),$(FINAL_INPUTS)))
 $(eval $(call flow_stage,lane,final,route,do-finish do-gds,$(FINAL_INPUTS)))
-$(eval $(call flow_stage,top,cts,place,do-cts,$(CTS_INPUTS) constraints/rpe_top.func.sdc))
+$(eval $(call flow_stage,top,cts,place,do-cts,$(CTS_INPUTS) flow/scripts/cts_post_top.tcl flow/scripts/cts_balance.tcl constraints/rpe_top.func.sdc))
 $(eval $(call flow_stage,top,grt,cts,do-grt,$(GRT_INPUTS)))
-$(eval $(call flow_stage,top,route,grt,do-route,$(FINAL_INPUTS)))
+$(eval $(call flow_stage,top,route,grt,$(ROUTE_TARGETS),$(FINAL_INPUTS)))
 $(eval $(call flow_stage,top,final,route,do-finish do-gds,$(FINAL_INPUTS)))
 
 # Lane abstract
@@ -192,3 +194,14 @@ lane-final-image: lane-final
 top-final-image: top-final
 	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/image.tcl RUN_LOG_NAME_STEM=6_image IMAGE_STAGE=6_final \
 	  PLACE_IMAGE=$(abspath build/flow/rpe_top_final.png)
+
+# Worst paths of a stage at one corner: make top-paths PATHS_STAGE=4_cts CORNER=slow
+PATHS_STAGE ?= 4_cts
+CORNER ?= slow
+.PHONY: lane-paths top-paths
+lane-paths:
+	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/report_paths.tcl RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE)_$(CORNER) \
+	  PATHS_STAGE=$(PATHS_STAGE) CORNERS=$(CORNER)
+top-paths:
+	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/report_paths.tcl RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE)_$(CORNER) \
+	  PATHS_STAGE=$(PATHS_STAGE) CORNERS=$(CORNER)

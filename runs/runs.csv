@@ -5,3 +5,8 @@ p2-lane,2026-12-22,9f69a87 with the outline of 032a274,rpe_lane,detailed placeme
 p2-top,2026-12-22,9f69a87 with the outline of 032a274,rpe_top,detailed placement,-0.715,-8.90,-0.429,not routed,not routed,781184,50851,second-placement.rst
 p3-top,2026-12-22,032a274,rpe_top,detailed placement,-0.570,-3.62,-0.402,not routed,not routed,780207,50899,second-placement.rst
 p4-top,2026-12-22,d1429a9,rpe_top,detailed placement,-0.555,-14.14,-0.574,not routed,not routed,774892,50417,second-placement.rst
+p5-top,2026-12-22,379f1ee with the outline of e3008f7,rpe_top,detailed placement,0.280,0.00,-0.488,not routed,not routed,775964,49516,first-route.rst
+r1-lane,2026-12-22,95cf4c6,rpe_lane,routed (sign-off),0.158,0.00,-0.032,0,0,not kept,not kept,first-route.rst
+r2-lane,2026-12-22,e5d5c21,rpe_lane,routed (sign-off),0.313,0.00,-0.031,0,0,401305,29227,first-route.rst
+r3-lane,2026-12-22,e3008f7,rpe_lane,routed (sign-off),0.272,0.00,0.036,0,0,401460,29250,first-route.rst
+p6-top,2026-12-22,e3008f7,rpe_top,detailed placement,0.090,0.00,-0.598,not routed,not routed,775006,49543,first-route.rst

@@ -41,3 +41,6 @@ export PLACE_DENSITY = 0.66
 # Clock tree
 # Leaves of six sinks keep two free sinks on every leaf, the ECO site's too
 export CTS_CLUSTER_SIZE = 6
+# Branches of the lanes and SRAMs, balanced against the registers
+export POST_CTS_TCL = flow/scripts/cts_post_top.tcl
+export SRAM_CLOCK_ADVANCE = 0.6

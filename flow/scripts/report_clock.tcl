@@ -196,11 +196,20 @@ if {!$capture_cells} {
     if {$free >= 2} {
       incr two_free
     }
+    if {$near_leaves > 40} {
+      continue
+    }
     lappend lines [format "  %-36s %-9s %8.1f, %8.1f %6d %5d" [$net getName] \
       [get_name [get_property $pin clocks]] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $sinks $free]
   }
+  if {$near_leaves > 40} {
+    lappend lines "  ... and [expr {$near_leaves - 40}] more"
+  }
   lappend lines [format "%d leaves near the capture area, %d free sinks, %d leaves with at least two free" \
     $near_leaves $free_total $two_free]
+  if {$near_leaves && $two_free == 0} {
+    lappend failures "no leaf near the capture area has two free sinks"
+  }
 }
 
 # Write the report and print it

@@ -1,0 +1,99 @@
+First route
+===========
+
+Runs r1 to r3 took the lane to GDS and through the whole sign-off run. Runs p5
+and p6 placed the top on the outline of the RTL freeze, and runs c1, c2 and r4 built
+the top's clock tree, which decided how the top's branches are balanced.
+Figures come from the flow's logs, flow/scripts/report_place.tcl,
+flow/scripts/report_clock.tcl and `signoff run`. The builds of r1, r2 and p5
+were lost with the machine they ran on; their rows in runs.csv keep the
+figures that the runs printed.
+
+Lane
+----
+
+========= ============ ========= ========= ======== ===== =====================
+Run       Commit       Setup     Hold      Overflow DRC   Sign-off
+========= ============ ========= ========= ======== ===== =====================
+r1        95cf4c6      +0.158    -0.032    0        0     FAIL: slack, others
+r2        e5d5c21      +0.313    -0.031    0        0     FAIL: slack (shift
+                                                          hold), electrical
+r3        e3008f7      +0.272    +0.036    0        0     PASS, 28 checks
+========= ============ ========= ========= ======== ===== =====================
+
+Slack is sign-off's, worst over modes and corners, in ns.
+
+What the lane runs found and what changed:
+
+* r1: the unread test_mode input and four wear bits that were constant 0 after
+  the narrowing of the wear measure failed structure. The input was removed and
+  the wear outputs narrowed to 15 bits (e5d5c21).
+* r2: the scan inputs drove the first scan flop of each chain straight from the
+  port. Shift hold failed by 31 ps at the fast corner at scan_in[1], and the
+  electrical check found the scan ports unbuffered. The stitch script now puts
+  a delay cell behind each scan input and a buffer in front of each scan output
+  (e3008f7).
+* r3: every check passes (runs/r3/rpe_lane_signoff.txt). Global route had no
+  overflow on any layer (runs/r3/rpe_lane_grt.txt, congestion map in
+  runs/r3/rpe_lane_congestion.png), detailed routing ended with no violation and
+  no antenna violation.
+
+The lane's tree, from runs/r3/rpe_lane_clock.txt:
+
+====== ============== ============== ===========================
+Corner Insertion (ns) Spread (ns)    SRAM clock ahead of mean
+====== ============== ============== ===========================
+slow   2.063          0.347          0.956 ns
+fast   0.908          0.157          0.427 ns
+====== ============== ============== ===========================
+
+The lane's SRAM is clocked about 0.96 ns ahead of its registers at the slow
+corner, against the plan's 0.6 ns: its branch starts at the lane's clock gate,
+ahead of the register tree. Its hold and setup are met with that advance, so
+the lane keeps it.
+
+Top placement
+-------------
+
+p5 (commit 379f1ee with the frozen outline) placed with setup WNS +0.280 ns at
+the slow corner, but its pins lay in the wrong places: pins_top.tcl ran before
+the macros were placed and took the rows from macros that were not yet there.
+floorplan_top.tcl now gives the rows, channels and spine by rule, and the pins
+and the floorplan check read the same geometry. p6 (e3008f7) placed on it:
+
+::
+
+    slow corner: setup WNS 0.090 ns, TNS 0.00 ns; hold WNS -0.598 ns, TNS -26.49 ns
+    fast corner: setup WNS 1.454 ns, TNS 0.00 ns; hold WNS -0.248 ns, TNS -9.35 ns
+    cells 49543 (8609 buffers and inverters), cell area 775006 um2, macro area 2154910 um2
+
+Top clock tree
+--------------
+
+c1 (e3008f7) built the tree with the flow's settings. After it, the slow-corner
+register arrivals of clk spread over 1.09 ns (2.74 to 3.83 ns):
+
+* the free-running registers arrived 0.6 to 0.85 ns ahead of those behind the
+  clock gates (fit, calibration, solver, sequencer). The tree builder's
+  latency balancing had added three buffers ahead of the free tree by its own
+  estimate, and legalization then moved clock buffers by up to 284 um;
+* the lanes' registers, at their pin arrival plus the 1.90 ns that the lane's
+  slow view gives, came 0.85 ns after the top's mean;
+* the clock port's driving cell drove the wires to the tree's first buffers,
+  up to 1.2 mm apart, and its delay to them differed by 0.7 ns, more at the
+  fast corner than at the slow one, so the sign of the skew between the free
+  and gated registers changed from corner to corner.
+
+Hold repair then put seven delay cells on the path from u_stripe_in.col_i0 to
+u_fit.log_center, and setup missed by 0.466 ns there. c2 added
+flow/scripts/cts_balance.tcl (buffers in front of the free tree, the lane
+branches and the SRAM branches until each is within 80 ps of its target, and
+lanes and SRAMs on branches of their own). r4 added a sg13g2_buf_16 at the clock
+port. From runs/r4/rpe_top_clock_cts.txt:
+
+====== ============== ============== ============================ ===============
+Corner Insertion (ns) Spread (ns)    SRAMs ahead of mean (ns)     Lane registers
+====== ============== ============== ============================ ===============
+slow   3.571          0.487          0.56 to 0.62                 0.02, 0.14 late
+fast   2.074          0.663          0.15 to 0.26                 0.02 late, 0.00
+====== ============== ============== ============================ ===============
