@@ -6,7 +6,12 @@ TOP_RTL ?= $(filter-out rtl/rpe_lane%,$(sort $(wildcard rtl/*.v)))
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(FLOW_VARIANT)
 FLOW_LANE = $(FLOW_ORFS) DESIGN_CONFIG=flow/rpe_lane/config.mk LANE_RTL="$(LANE_RTL)"
-FLOW_TOP = $(FLOW_ORFS) DESIGN_CONFIG=flow/rpe_top/config.mk TOP_RTL="$(TOP_RTL)"
+# The top's global route puts antenna diodes at the lanes' pins first, and
+# its GDS takes in the lane's
+LANE_VIEWS ?= build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/$(FLOW_VARIANT)
+FLOW_TOP = $(FLOW_ORFS) DESIGN_CONFIG=flow/rpe_top/config.mk TOP_RTL="$(TOP_RTL)" \
+           PRE_GLOBAL_ROUTE_TCL=flow/scripts/global_route_top.tcl \
+           ADDITIONAL_GDS="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(LANE_VIEWS)/6_final.gds"
 FLOW_STAMPS = build/flow/stamps/$(FLOW_VARIANT)
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 LANE_RESULTS = build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/$(FLOW_VARIANT)
@@ -110,7 +115,7 @@ $(eval $(call flow_stage,lane,grt,cts,do-grt,$(GRT_INPUTS)))
 $(eval $(call flow_stage,lane,route,grt,$(ROUTE_TARGETS),$(FINAL_INPUTS)))
 $(eval $(call flow_stage,lane,final,route,do-finish do-gds,$(FINAL_INPUTS)))
 $(eval $(call flow_stage,top,cts,place,do-cts,$(CTS_INPUTS) flow/scripts/cts_post_top.tcl flow/scripts/cts_balance.tcl constraints/rpe_top.func.sdc))
-$(eval $(call flow_stage,top,grt,cts,do-grt,$(GRT_INPUTS)))
+$(eval $(call flow_stage,top,grt,cts,do-grt,$(GRT_INPUTS) flow/scripts/global_route_top.tcl flow/scripts/block_antennas.tcl))
 $(eval $(call flow_stage,top,route,grt,$(ROUTE_TARGETS),$(FINAL_INPUTS)))
 $(eval $(call flow_stage,top,final,route,do-finish do-gds,$(FINAL_INPUTS)))
 
@@ -205,3 +210,19 @@ lane-paths:
 top-paths:
 	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/report_paths.tcl RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE)_$(CORNER) \
 	  PATHS_STAGE=$(PATHS_STAGE) CORNERS=$(CORNER)
+
+# Timing ECO on a routed top: make top-eco ECO_SOURCE=VARIANT FLOW_VARIANT=NEW
+# Repairs the routed database of ECO_SOURCE with its extracted parasitics,
+# routes the changes and writes the final database and GDS of NEW.
+ECO_SOURCE ?= base
+ECO_FROM = build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(ECO_SOURCE)
+.PHONY: top-eco
+top-eco:
+	mkdir -p $(TOP_RESULTS)
+	cp $(ECO_FROM)/6_final.odb $(TOP_RESULTS)/6_eco_in.odb
+	cp $(ECO_FROM)/6_final.sdc $(TOP_RESULTS)/6_eco_in.sdc
+	cp $(ECO_FROM)/6_final.spef $(TOP_RESULTS)/6_eco_in.spef
+	cp $(ECO_FROM)/1_2_yosys.v $(ECO_FROM)/1_synth.sdc $(TOP_RESULTS)/
+	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
+	$(FLOW_TOP) do-6_report do-gds

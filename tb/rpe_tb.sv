@@ -245,6 +245,7 @@ module rpe_tb;
   bit          clk_outputs_armed = 1'b0;
   bit          results_flushed = 1'b0;
   bit          previous_stalled = 1'b0;
+  int          cut_last_lost = -1;
   logic        previous_last;
   logic [63:0] previous_data;
 
@@ -937,24 +938,25 @@ module rpe_tb;
       return segment_stripe[segment][0];
     endfunction
 
-    static task automatic expect_segment(int segment);
-      int count;
-      count = segment_expect[segment].size() / 8;
-      for (int k = 0; k < count; k++) begin
-        if (segment_expect[segment][8 * k][63:48] != 16'(k))
-          fail($sformatf("case file: segment %0d profile %0d has sequence field %0d", segment, k,
-                         segment_expect[segment][8 * k][63:48]));
-        for (int w = 0; w < 8; w++) begin
-          expect_t item;
-          item.word = segment_expect[segment][8 * k + w];
-          item.segment = segment;
-          item.profile = k;
-          item.index = w;
-          item.seq = profiles_expected + k;
-          expect_q.push_back(item);
-        end
+    static task automatic expect_profile(int segment, int profile);
+      if (segment_expect[segment][8 * profile][63:48] != 16'(profile))
+        fail($sformatf("case file: segment %0d profile %0d has sequence field %0d", segment, profile,
+                       segment_expect[segment][8 * profile][63:48]));
+      for (int w = 0; w < 8; w++) begin
+        expect_t item;
+        item.word = segment_expect[segment][8 * profile + w];
+        item.segment = segment;
+        item.profile = profile;
+        item.index = w;
+        item.seq = profiles_expected;
+        expect_q.push_back(item);
       end
-      profiles_expected += count;
+      profiles_expected++;
+    endtask
+
+    static task automatic expect_segment(int segment);
+      for (int k = 0; k < segment_expect[segment].size() / 8; k++)
+        expect_profile(segment, k);
     endtask
 
     static task automatic wait_results(int max_cycles, string what);
@@ -1156,8 +1158,11 @@ module rpe_tb;
       if (stall_mode)
         note($sformatf("result port held %0d cycles in all, longest stall %0d cycles", stall_cycles, longest_stall));
       stall_mode = 1'b0;
-      if (test_name == "single")
+      if (test_name == "single") begin
+        cut_fill(0, 6);
         cut_registration(0);
+      end
+      rewrite_profile_word(123);
       check_end_state(last_u == 1023);
     endtask
 
@@ -1201,6 +1206,107 @@ module rpe_tb;
       wait_status(ST_ENABLED | ST_UPDATE | ST_CLK_RESET | ST_FIFO_OPEN, ST_ENABLED | ST_FIFO_OPEN, 40,
                   "engine enabled again after a one-cycle rst_n");
       run_segment(segment, "after the cut");
+    endtask
+
+    static function automatic int first_sop_index(int segment);
+      foreach (segment_stripe[segment][i])
+        if (segment_stripe[segment][i][40])
+          return i;
+      return 0;
+    endfunction
+
+    // Hold rst_n low over the given number of clk edges
+    static task automatic hold_rst_n(int edges);
+      #1.0;
+      rst_n = 1'b0;
+      repeat (edges - 1) @(negedge clk);
+      rst_release_request = 1'b1;
+      wait (rst_n);
+    endtask
+
+    // Send the first profile of a segment alone and hold rst_n for four cycles a few cycles
+    // after its last column, with that column still in the fit. The profile is lost with the
+    // reset, so no result word may follow.
+    static task automatic cut_fill(int segment, int delays);
+      int first;
+      first = first_sop_index(segment);
+      if (segment_stripe[segment].size() < first + 1024) begin
+        fail($sformatf("segment %0d holds no complete profile to cut", segment));
+        return;
+      end
+      note($sformatf("profile 0 of segment %0d cut by a four-cycle rst_n behind its last column, %0d delays",
+                     segment, delays));
+      for (int delay = 0; delay < delays; delay++) begin
+        start_stream(segment, STREAM_FULL);
+        stream = stream[first:first + 1023];
+        wait_stream_done(2 * PROFILE_PERIOD, "profile to cut behind its last column");
+        wait_clk(delay);
+        hold_rst_n(4);
+        profiles_expected = 0;
+        flags_seen = 16'd0;
+        mark_seen = 1'b0;
+        wait_status(ST_ENABLED | ST_UPDATE | ST_CLK_RESET | ST_FIFO_OPEN, ST_ENABLED | ST_FIFO_OPEN, 40,
+                    "engine enabled again after the cut");
+        wait_clk(LATENCY_LIMIT + 200);
+      end
+      note("no result words after the cut profiles");
+    endtask
+
+    // Disable just behind the last column of a complete profile and read STATUS while its last
+    // points are still on their way to the anchoring. The profile is still registered, so
+    // engine_idle must stay 0. The gap between the two packets moves the STATUS sample by ring
+    // cycles, and the second round starts three clk cycles later against the ring.
+    static task automatic disable_behind_profile(int segment);
+      int first;
+      first = first_sop_index(segment);
+      note($sformatf("disable just behind the last column of profile 0 of segment %0d", segment));
+      for (int trial = 0; trial < 8; trial++) begin
+        int          gap;
+        int          tag [2];
+        int          last_seq [2];
+        answer_t     answer;
+        logic [47:0] last;
+        gap = 2 + trial % 4;
+        set_enable(1'b1);
+        wait_clk(3 * (trial / 4));
+        expect_profile(segment, 0);
+        start_stream(segment, STREAM_FULL);
+        stream = stream[first:first + 1022];
+        last = segment_stripe[segment][first + 1023];
+        wait_stream_done(2 * PROFILE_PERIOD, "profile ahead of the disable");
+
+        // Offer the last column as the sixth flit of the CTRL write goes out. The node acts on
+        // that flit at the next ring edge, and the column is taken before the disable crosses.
+        ring_push(packet(header(OP_WRITE, REG_CTRL), 16'(REG_CTRL), 64'd0), tag[0], last_seq[0]);
+        ring_idle(gap);
+        ring_push(packet(header(OP_READ, REG_STATUS), 16'(REG_STATUS), READ_PAYLOAD), tag[1], last_seq[1]);
+        wait (ring_drive_seq >= last_seq[0]);
+        stream.push_back(last);
+        stream_mode = STREAM_FULL;
+        ring_collect(tag[0], last_seq[0], answer);
+        void'(check_answer(answer, 1'b0, "disable just behind the last column"));
+        reg_model[REG_CTRL] = 64'd0;
+        ring_collect(tag[1], last_seq[1], answer);
+        if (stream_ptr != stream.size())
+          fail("last column not taken ahead of the disable");
+        stream_mode = STREAM_IDLE;
+        if (check_answer(answer, 1'b0, "STATUS read just behind the disable") && answer.data[1] &&
+            expect_q.size() != 0)
+          fail($sformatf("STATUS %02h shows engine_idle with the words of a complete profile still due (gap %0d)",
+                         answer.data[7:0], gap));
+        note($sformatf("STATUS %02h read %0d ring cycles behind the disable", answer.data[7:0], gap));
+        wait_results(2 * PROFILE_PERIOD, "profile completed ahead of the disable");
+        wait_status(ST_IDLE, ST_IDLE, 20, "engine idle once the profile's words have left");
+      end
+    endtask
+
+    // Rewrite a design-profile word with its own value while disabled, as software does when
+    // it changes a table between profiles. The sticky status must come through unchanged.
+    static task automatic rewrite_profile_word(int address);
+      note($sformatf("design-profile word %0d rewritten while disabled", address));
+      set_enable(1'b0);
+      table_write(4, address, table_words[address], 1'b0, "design-profile word rewritten while disabled");
+      ring_idle(12);
     endtask
 
     // Marked calibration nodes, which revision A ignores
@@ -1660,6 +1766,7 @@ module rpe_tb;
       int          touched_source [$];
       int          touched_bank [$];
       int          touched_address [$];
+      int          lost_in_operation;
 
       read_case("tables");
       reset_both();
@@ -1845,20 +1952,37 @@ module rpe_tb;
       note("FIFO-full refusal cannot be reached at the ring rate; every table write above was answered");
       check_end_state(last_u == 1023);
 
+      disable_behind_profile(0);
+      check_end_state(last_u == 1023);
+
       set_enable(1'b0);
       cut_table_writes(60, 48);
+
+      // Cut aligned writes through the reset synchronizer and then with it bypassed. Without the
+      // synchronizer rst_n reaches the table logic sooner, so writes are lost up to a later delay.
+      cut_table_writes(61, 24, 1'b1);
+      lost_in_operation = cut_last_lost;
+      note("resets in test_mode");
+      test_mode = 1'b1;
+      cut_table_writes(62, 24, 1'b1);
+      test_mode = 1'b0;
+      if (cut_last_lost <= lost_in_operation)
+        fail($sformatf("in test_mode a cut write is lost up to delay %0d, through the synchronizer up to %0d",
+                       cut_last_lost, lost_in_operation));
     endtask
 
     // Write a design-profile word and pulse rst_n for one clk cycle a growing number of clk
     // cycles after its last flit. Every cut word must be written whole or not at all, and
-    // the same in both lanes.
-    static task automatic cut_table_writes(int address, int count);
+    // the same in both lanes. With aligned set, every write starts at the same phase of clk
+    // against the ring, so the delays step through the write one clk cycle at a time.
+    static task automatic cut_table_writes(int address, int count, bit aligned = 1'b0);
       logic [63:0] held;
       int          written;
       int          discarded;
       held = table_words[address];
       written = 0;
       discarded = 0;
+      cut_last_lost = -1;
       note($sformatf("table writes to address %0d cut by a one-cycle rst_n, %0d delays", address, count));
       for (int delay = 0; delay < count; delay++) begin
         int          tag;
@@ -1870,6 +1994,15 @@ module rpe_tb;
         fresh = ~held ^ {16'(delay), 16'(delay), 16'(delay), 16'(delay)};
         wait_status(ST_IDLE | ST_FIFO_OPEN | ST_CLK_RESET, ST_IDLE | ST_FIFO_OPEN, 20,
                     "table FIFO open before a cut write");
+
+        // Seven ring cycles span exactly 40 clk cycles of 7 ns
+        if (aligned) begin
+          wait (ring_tx_q.size() == 0);
+          do begin
+            @(negedge ring_clk);
+            #1.0;
+          end while (ring_slot % 7 != 0);
+        end
         ring_push(packet(header(OP_TABLE, 4), 16'(address), fresh), tag, last_seq);
         wait (ring_drive_seq >= last_seq);
         wait_clk(delay);
@@ -1887,13 +2020,15 @@ module rpe_tb;
           held = fresh;
         end else if (word0 === held) begin
           discarded++;
+          cut_last_lost = delay;
         end else begin
           fail($sformatf("cut write at delay %0d left %h, neither the old %h nor the new %h", delay, word0, held,
                          fresh));
         end
       end
       table_words[address] = held;
-      note($sformatf("cut table writes: %0d written whole, %0d discarded", written, discarded));
+      note($sformatf("cut table writes: %0d written whole, %0d discarded, the last at delay %0d", written, discarded,
+                     cut_last_lost));
       if (written == 0 || discarded == 0)
         fail("the delays of the cut writes do not span the write into the lanes");
     endtask

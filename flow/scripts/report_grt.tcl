@@ -9,7 +9,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source flow/scripts/global_route.tcl
 set report $::env(GRT_RECORD).congestion.rpt
 global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS)
 

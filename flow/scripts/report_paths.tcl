@@ -12,7 +12,7 @@ if {$stage eq "6_final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } elseif {$stage eq "5_1_grt"} {
   source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  source flow/scripts/global_route.tcl
   read_guides $::env(RESULTS_DIR)/route.guide
   estimate_parasitics -global_routing
 } else {

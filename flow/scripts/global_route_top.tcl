@@ -1,0 +1,4 @@
+# Top before global routing
+
+source flow/scripts/global_route.tcl
+source flow/scripts/block_antennas.tcl
