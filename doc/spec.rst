@@ -623,13 +623,20 @@ holds. The die grows with them when the outline is set at RTL freeze.
 Clocking and test
 -----------------
 
-The clock enters at the north edge in the middle of the spine and runs down the
-spine. The SRAM clock pins are clocked about 0.6 ns ahead of the mean register
-arrival at the slow corner (0.27 ns at the fast corner) on a short branch of
-their own. This gives the SRAM read path that time and covers about half of the
-SRAM input hold time (1.05 ns slow, 0.41 ns fast). The rest costs about one
-delay cell on each timed SRAM input. Fanout on clock nets stays at eight or
-less.
+The clock enters at the north edge in the middle of the spine through a
+strong buffer and runs down the spine. The SRAM clock pins are clocked about
+0.6 ns ahead of the mean register arrival at the slow corner (0.15 to 0.26 ns
+at the fast corner) on short branches of their own. This gives the SRAM read
+path that time and covers about half of the SRAM input hold time (1.05 ns
+slow, 0.41 ns fast). The rest costs about one delay cell on each timed SRAM
+input. Fanout on clock nets stays at eight or less.
+
+The lanes have branches of their own too. Each is timed so that the lane's
+registers, at its pin arrival plus the insertion delay of its timing view
+(1.90 ns slow, 0.86 ns fast), arrive with the top's registers. The free-running
+registers and those behind the clock gates are balanced mean to mean. Inside
+the lane, whose SRAM branch starts at the lane's clock gate, the SRAM is
+clocked 0.96 ns (slow) and 0.43 ns (fast) ahead of the lane's registers.
 
 Clock gates (sg13g2_slgcp_1 behind rpe_clock_gate) stop the fit, the
 calibration pipeline, the lanes and the solver when they are idle. Their test

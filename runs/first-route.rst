@@ -97,3 +97,49 @@ Corner Insertion (ns) Spread (ns)    SRAMs ahead of mean (ns)     Lane registers
 slow   3.571          0.487          0.56 to 0.62                 0.02, 0.14 late
 fast   2.074          0.663          0.15 to 0.26                 0.02 late, 0.00
 ====== ============== ============== ============================ ===============
+
+Top route and first sign-off
+----------------------------
+
+r4 (tree of 351d78a) routed with no overflow at global route on any layer
+(runs/r4/rpe_top_grt.txt) and no violation after detailed routing. Its first
+whole sign-off run passed 25 checks, drc aside, and failed four
+(runs/r4/rpe_top_signoff.txt):
+
+::
+
+    FAIL  crossings    459 crossings with no [[crossing]] entry: rst_n to u_reset_clk.stage1, ...
+    FAIL  electrical   capacitance: 35 pins over; worst u_result.res_data[13]$_DFFE_PP_/Q 805 fF (at most 300)
+    FAIL  slack        setup/func/slow: -0.675 ns, u_pbuf.read_select to u_seq.u_points.g_two.l1_point[0]
+                       output_setup/func/slow: -1.852 ns, u_result.res_data[13] to res_data[13]
+                       hold/func/fast: -0.028 ns at u_cal_bank3.u_mem/A_DIN[48]
+    FAIL  clocks       slew/typ: 216 ps (at most 150) at u_cal.sram_addr[12]$_SDFF_PN0_/CLK, 4 pins
+
+The crossings were simply not listed: signoff/rpe_top.toml now names the
+ring's synchronizers, the core reset and the three qualified transfers, and
+the check passes on the same netlist. The worst net, from the result register
+in the north of the spine to the east result pins, was 1.1 mm long. Its
+extracted capacitance was 0.71 pF against the flow's estimate of 0.19 pF, so
+the repair at global route saw no miss there.
+
+Two fixes were tried on r4's database and one was kept:
+
+* r4eco ran flow/scripts/eco_timing.tcl on the routed database (repair with
+  the extracted parasitics, split clock leaves, incremental routing). Setup
+  became worse (-1.79 ns), the rerouted nets gave 42 capacitance and 60 slew
+  misses, and 14 nets broke the antenna rule. The stage is kept for later
+  fixes but was not used.
+* r7 buffers the long nets before global routing (repair_design with a
+  maximum wire length of 400 um and 20% slew and capacitance margins), which
+  added 1,979 buffers on 1,278 nets (+1.1% area).
+
+Antenna diodes
+--------------
+
+The lane's abstract has no antenna figures. Diodes beside every lane input,
+every SRAM input and every gate that a lane drives (r5, 3,437 diodes) or
+beside lane and SRAM inputs (r6, 2,574) displaced the placement so much that
+global routing had not removed its overflow after 30 extra iterations, and
+both runs were stopped. The SRAM LEF has its own antenna figures, and the
+router's check counts the top gates on nets that a lane drives, so r7 puts a
+diode beside each lane input only (326), and global routing had no overflow.

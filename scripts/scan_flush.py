@@ -307,7 +307,8 @@ def main():
     # Shift about twice the longest chain
     longest = max([len(flops) for flops in traced.values()] + [len(every_flop) // max(len(clocks), 1)])
     cycles = 2 * longest + 2 * MIN_WINDOW
-    say("shifting %d cycles with test_mode and scan_en at 1" % cycles)
+    held = "test_mode and scan_en" if args.level == "rpe_top" else "scan_en"
+    say("shifting %d cycles with %s at 1" % (cycles, held))
     sim_log = os.path.join(out, "shift.log")
     run([os.path.join(out, "obj", "scan_flush_sim"), "+cycles=%d" % cycles], sim_log, 1800)
     inputs = [[] for _ in clocks]

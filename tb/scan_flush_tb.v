@@ -55,7 +55,6 @@ module scan_flush_tb;
     .clk            (clk),
     .rst_n          (1'b1),
     .sram_rst_n     (1'b1),
-    .test_mode      (1'b1),
     .scan_en        (1'b1),
     .scan_in        (scan_in),
     .scan_out       (scan_out),

@@ -1,11 +1,14 @@
 # Antenna diodes at the hardened blocks' pins
 
+# The SRAMs' LEF gives their pins' antenna figures, so they are left out.
+
 # The block's abstract carries no antenna figures, so a top net that ends on
 # a block's input can break the antenna rule in the GDS while the router's
 # own check passes. Put a diode beside each block input, outside the block.
 # Nets that a block output drives are left to the router's check, which
-# counts the top gates on them. Diodes beside those gates too (3,437 in all)
-# displaced the placement so far that global routing did not converge.
+# counts the top gates on them. With diodes at the SRAM inputs as well
+# (2,574), and beside those gates too (3,437), legalization displaced the
+# placement so far that global routing did not converge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -24,7 +27,8 @@ set ::block_diode_count 0
 set ::block_diode_master $diode
 
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $::env(SRAM_MASTER)} {
     continue
   }
   set outline [$inst getBBox]
