@@ -153,8 +153,9 @@ Second reading
        edge. The SRAM enables clear one cycle before the logic that feeds
        them.
      - testbench run resets (table read-back after rst_n in mid-traffic);
-       recovery and removal timing of the synchronized resets, which runs
-       with the whole sign-off and has not run yet
+       recovery and removal timing of the synchronized resets in the
+       sign-off slack check, met at both levels in every mode and corner
+       (lane run r3, top run r6)
    * - S3
      - After a ring reset the ring's enable read 0 while the engine still
        ran, so a table write was accepted and collided with live reads.

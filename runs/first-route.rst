@@ -122,24 +122,31 @@ in the north of the spine to the east result pins, was 1.1 mm long. Its
 extracted capacitance was 0.71 pF against the flow's estimate of 0.19 pF, so
 the repair at global route saw no miss there.
 
-Two fixes were tried on r4's database and one was kept:
+Two fixes were tried and neither was kept:
 
 * r4eco ran flow/scripts/eco_timing.tcl on the routed database (repair with
   the extracted parasitics, split clock leaves, incremental routing). Setup
   became worse (-1.79 ns), the rerouted nets gave 42 capacitance and 60 slew
   misses, and 14 nets broke the antenna rule. The stage is kept for later
   fixes but was not used.
-* r7 buffers the long nets before global routing (repair_design with a
+* r7 buffered the long nets before global routing (repair_design with a
   maximum wire length of 400 um and 20% slew and capacitance margins), which
-  added 1,979 buffers on 1,278 nets (+1.1% area).
+  added 1,979 buffers on 1,278 nets (+1.1% area). Global routing had no
+  overflow and the repair there left setup at -0.281 ns, but hold repair
+  stopped at -0.524 ns (u_solve.y_in_range) and the incremental route after
+  it had not ended after 20 minutes, so the run was stopped. The longer
+  buffered wires of this design still need a fix that is judged at global
+  route first.
 
 Antenna diodes
 --------------
 
 The lane's abstract has no antenna figures. Diodes beside every lane input,
-every SRAM input and every gate that a lane drives (r5, 3,437 diodes) or
-beside lane and SRAM inputs (r6, 2,574) displaced the placement so much that
-global routing had not removed its overflow after 30 extra iterations, and
-both runs were stopped. The SRAM LEF has its own antenna figures, and the
-router's check counts the top gates on nets that a lane drives, so r7 puts a
-diode beside each lane input only (326), and global routing had no overflow.
+every SRAM input and every gate that a lane drives (r5, 3,437 diodes)
+displaced the placement so much that global routing had not removed its
+overflow after 30 extra iterations, and the run was stopped. With diodes
+beside lane and SRAM inputs alone (r6a, 2,574), global routing went into the
+same extra iterations, and that run was stopped too. The SRAM LEF has its own antenna figures, and the
+router's check counts the top gates on nets that a lane drives, so the flow
+now puts a diode beside each lane input only (326). r6 is r4 with these
+diodes, and its global route had no overflow on any layer.

@@ -10,3 +10,8 @@ r1-lane,2026-12-22,95cf4c6,rpe_lane,routed (sign-off),0.158,0.00,-0.032,0,0,not 
 r2-lane,2026-12-22,e5d5c21,rpe_lane,routed (sign-off),0.313,0.00,-0.031,0,0,401305,29227,first-route.rst
 r3-lane,2026-12-22,e3008f7,rpe_lane,routed (sign-off),0.272,0.00,0.036,0,0,401460,29250,first-route.rst
 p6-top,2026-12-22,e3008f7,rpe_top,detailed placement,0.090,0.00,-0.598,not routed,not routed,775006,49543,first-route.rst
+r4-top,2026-12-22,351d78a,rpe_top,routed (sign-off),-1.852,-11.95,-0.028,0,0,908740,54686,first-route.rst
+r4eco-top,2026-12-22,ff4781b on the database of r4,rpe_top,ECO routed (partial sign-off),-1.791,not read,not read,not read,not run,not read,not read,first-route.rst
+r5-top,2026-12-22,working tree before ff4781b,rpe_top,global route stopped (overflow),not read,not read,not read,extra iterations,not routed,not read,not read,first-route.rst
+r6a-top,2026-12-22,ff4781b,rpe_top,global route stopped (overflow),not read,not read,not read,extra iterations,not routed,not read,not read,first-route.rst
+r7-top,2026-12-22,f9875dc,rpe_top,global route stopped (incremental route),-0.281,-1.60,-0.524,0,not routed,not read,not read,first-route.rst

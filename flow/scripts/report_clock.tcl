@@ -87,6 +87,11 @@ foreach net [sta::find_all_clk_nets] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
+
+    # Antenna diodes that the router adds load the net but are no fanout
+    if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
     incr sinks
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {[dict exists $register_pins $pin]} {
