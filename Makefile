@@ -5,7 +5,7 @@ PYTHON ?= python3
 
 .PHONY: all test ci cases cases-check model-test lint signoff-function signoff-early \
         signoff-early-lane signoff-early-top floorplan-check clean signoff signoff-lane \
-        signoff-top own-checks xcheck scan-flush flat-timing ir-sum utilization outline \
+        signoff-top own-checks xcheck scan-flush flat-timing ir-sum utilization outline antenna-strict \
         clock-report
 
 all: test
@@ -66,7 +66,7 @@ signoff-lane: lane-final
 signoff-top: top-final
 	signoff run signoff/rpe_top.toml
 
-own-checks: xcheck scan-flush flat-timing ir-sum utilization clock-report
+own-checks: xcheck scan-flush flat-timing ir-sum utilization clock-report antenna-strict
 
 # Four-state simulation of the RTL after reset
 xcheck:
@@ -84,6 +84,10 @@ flat-timing: flow-views
 # Summed static drop of lane and top from their sign-off reports
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py
+
+# The kit's antenna deck on the top's GDS with no diode counted as protection
+antenna-strict: top-final
+	bash scripts/antenna_strict.sh $(TOP_RESULTS)/6_final.gds rpe_top
 
 # Starting utilization against the outline, and the outline it asks for
 utilization:

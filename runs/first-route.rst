@@ -150,3 +150,33 @@ same extra iterations, and that run was stopped too. The SRAM LEF has its own an
 router's check counts the top gates on nets that a lane drives, so the flow
 now puts a diode beside each lane input only (326). r6 is r4 with these
 diodes, and its global route had no overflow on any layer.
+
+Top sign-off (r6)
+-----------------
+
+r6 reached GDS with no routing violation, and its whole sign-off run
+(runs/r6/rpe_top_signoff.txt) passed 27 checks, drc, lvs, ir, power, crossings
+and gatesim among them. Three fail and stand in signoff/pending with their
+figures. A run of those three with the pending list in place read OPEN.
+
+========================= ========== ==========
+Figure                    r4         r6
+========================= ========== ==========
+setup, func, slow (ns)    -0.675     -0.377
+result port, slow (ns)    -1.852     -1.093
+hold, fast (ns)           -0.028     -0.054
+pins over capacitance     35         28
+pins over slew            24         35
+clock pins over 150 ps    4          5
+crossings                 unlisted   pass
+strict antenna markers    1,186      80
+========================= ========== ==========
+
+The counts of pins over limits are at the slow corner. The top holds 2,198
+hold delay cells (sg13g2_dlygate4sd3_1), about twice the count of timed SRAM
+inputs that the plan expected them on, and the lane holds 123. The summed
+static drop is 0.357% on VDD and 0.260% on VSS (runs/r6/ir_sum.txt), the top
+draws 60.17 mW on the workload at the typical corner, and every scan chain
+shifts through (runs/r6/rpe_top_scan_flush.txt). Flat timing across the lane
+boundary (runs/r6/flat_timing.txt) gives the same misses, 40 ps worse on setup
+than sign-off with the lane's timing views.

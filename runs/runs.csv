@@ -15,3 +15,4 @@ r4eco-top,2026-12-22,ff4781b on the database of r4,rpe_top,ECO routed (partial s
 r5-top,2026-12-22,working tree before ff4781b,rpe_top,global route stopped (overflow),not read,not read,not read,extra iterations,not routed,not read,not read,first-route.rst
 r6a-top,2026-12-22,ff4781b,rpe_top,global route stopped (overflow),not read,not read,not read,extra iterations,not routed,not read,not read,first-route.rst
 r7-top,2026-12-22,f9875dc,rpe_top,global route stopped (incremental route),-0.281,-1.60,-0.524,0,not routed,not read,not read,first-route.rst
+r6-top,2026-12-22,b7ab851,rpe_top,routed (sign-off),-1.093,-9.92,-0.054,0,0,905246,54718,first-route.rst

@@ -9,34 +9,54 @@ every profile it reports the pose, the head wear and the gauge-face loss in
 eight 64-bit words. The block holds ten 256x64 SRAMs, and the lane (rpe_lane)
 is hardened once and placed twice inside the top (rpe_top).
 
-![placed top level](runs/rpe_top_place.png)
+![routed top level](runs/r6/rpe_top_final.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-detailed placement exist at full size. Clock trees, routing, GDS and the
-whole sign-off run are the next work. The picture shows the top placed in run
-p4 (commit d1429a9): the lanes in the north band, the calibration and point
-buffer macro rows below them, and the spine between the two macro columns.
+The design is **not signed off**. The lane passes its whole sign-off run
+(SIGNOFF PASS, run r3). The top is routed to GDS on the frozen outline (run r6)
+and its whole sign-off run is recorded, with its misses in signoff/pending.
+The picture shows the top routed in run r6: the lanes in the north band, the
+calibration and point buffer macro rows below them, and the spine between the
+two macro columns.
+
+## RTL freeze
+
+The RTL is frozen at commit e5d5c21, whose RTL every run since has built. From here
+on, every RTL change needs a reason from a report, a review or a failing test.
+The outline was fixed at freeze from 52% starting utilization (standard cells
+of both levels without synthesis buffers, and the ten SRAMs, over the core) at
+1.25:1:
+
+| Outline | Width (um) | Height (um) | Area (mm2) |
+| --- | --- | --- | --- |
+| Die | 2,294.88 | 1,840.86 | 4.22 |
+| Core | 2,269.92 | 1,818.18 | 4.13 |
+| Lane | 800.16 | 880.74 | 0.70 |
+
+`make outline` derives it again from the synthesized netlists, and
+`make utilization` holds it to 52%.
 
 ## Targets and results
 
-Figures come from the runs in runs/runs.csv and the testbench under
-`signoff run --only lock,design,bench,mutants`.
+Figures come from the runs in runs/runs.csv, from `signoff run` (runs/signoff.csv)
+and from the testbench under `signoff run --only lock,design,bench,mutants,coverage`.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock, lane | 7.0 ns at slow, 1.08 V, 125 C | placed WNS +0.780 ns, TNS 0 | p2, 9f69a87 |
-| Clock, top | 7.0 ns at slow, 1.08 V, 125 C | placed WNS -0.555 ns, TNS -14.14 ns (missed) | p4, d1429a9 |
-| Hold | met at slow and fast | -0.574 ns slow, -0.237 ns fast at the SRAM inputs before the clock tree (open) | p4, d1429a9 |
-| Profile interval | at most 2,048 cycles | 1,781 cycles | testbench workload run in CI, 8ea9c6c |
-| Result latency | at most 2,100 cycles | 1,803 cycles | testbench workload run in CI, 8ea9c6c |
-| Cells, lane | 9,000 estimated, 27,000 allowed | 23,847 without buffers (30,396 with) | p2, 9f69a87 |
-| Cells, top without lanes | 14,000 estimated, 42,000 allowed | 37,299 without buffers (47,136 with) | p4, d1429a9 |
-| Utilization at RTL freeze | 52% | about 72% on the trial outline (open) | p4, d1429a9 |
-| Static IR drop | 3% per rail (2% top, 1% lane) | not run | |
-
-The cell counts are 2.5 times the plan's estimates, and the specification's
-size table was corrected to them. The die therefore grows when the outline is
-fixed at RTL freeze.
+| Clock, lane | 7.0 ns, every mode and corner | setup +0.272 ns, hold +0.036 ns (sign-off) | r3, e3008f7 |
+| Clock, top | 7.0 ns, every mode and corner | setup -0.377 ns, result port -1.093 ns, hold -0.054 ns (open) | r6, b7ab851 |
+| Placed slack, lane | within about 5% of the period | setup WNS +0.467 ns at the slow corner | r3 placement, e3008f7 |
+| Placed slack, top | within about 5% of the period | setup WNS +0.090 ns at the slow corner | p6, e3008f7 |
+| Scan chains | eight at the top, no clock mixed | 8 chains of 608 to 1,430 flops shift through (SCAN PASS) | r6, b7ab851 |
+| Clock tree, top | fanout 8, leaves with two free sinks at the ECO site | insertion 3.06 ns slow, 1.58 ns fast; spread 0.76 and 0.40 ns; SRAMs 0.56 to 0.77 ns ahead (slow) | r6, b7ab851 |
+| Profile interval | at most 2,048 cycles | 1,794 cycles | testbench workload run, e3008f7 |
+| Result latency | at most 2,100 cycles | 1,816 cycles | testbench workload run, e3008f7 |
+| Cells, lane | 23,000 in the size table, 27,000 allowed | 23,847 without buffers (30,394 with) | r3, e3008f7 |
+| Cells, top without lanes | 36,000 in the size table, 42,000 allowed | 37,396 without buffers (47,319 with) | p6, e3008f7 |
+| Utilization at RTL freeze | 52% | 51.9% | `make utilization`, e3008f7 |
+| Static IR drop | 3% per rail (2% top, 1% lane) | VDD 0.093% lane + 0.264% top = 0.357%, VSS 0.078% + 0.183% = 0.260% | r3 and r6, `scripts/ir_sum.py` |
+| Power | | lane 9.89 mW, top 60.17 mW (with both lanes) on the workload at the typical corner | r3, r6 |
+| Line and branch coverage | 90% | lane 100% and 98.0%, top 99.8% and 98.8% | `signoff run --only ...,mutants,coverage`, e3008f7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | r3 and r6 sign-off runs, ff4781b bench |
 
 ## What is closed and what is open
 
@@ -44,36 +64,54 @@ Closed:
 
 * the specification, the interface description and the review table
 * the reference model, its unit tests and the test cases it generates
-* the RTL of every unit, built at full size with LANES = 2
-* the self-checking testbench: twelve runs, all passing at both levels
-* mutants at the top level (26 of 30, and 17 of 20 in control logic, commit 8ea9c6c)
-* both levels through synthesis, floorplan, power grid, scan replacement and
-  detailed placement, with the lane's views feeding the top
+* the RTL of every unit, built at full size with LANES = 2, and frozen
+* the self-checking testbench: twelve runs, all passing at both levels, with
+  coverage and mutants in CI
+* the lane: routed, GDS, SIGNOFF PASS in both modes at every corner (r3)
+* the top: placed, clock tree, routed and GDS on the frozen outline (r6), with
+  its whole sign-off run recorded: 27 checks pass, slack, clocks and electrical
+  fail and stand in signoff/pending, and four are not applicable
 
 Open, with the figure of each:
 
-* placed setup at the top: WNS -0.555 ns against about -0.35 ns (run p4)
-* mutants at the lane: 25 of 30 caught, 83% against 85% (signoff/pending)
-* clock trees, routing, GDS and every sign-off check after placement
-* RTL freeze and the outline at 52% utilization
-* revision B (the ECO), coverage in CI, gate-level simulation, scan flush
+* the top's timing, electrical and clock slew misses of run r6, each with its
+  figure in signoff/pending: setup -0.377 ns, the result port -1.093 ns, hold
+  -0.054 ns at the fast corner, 28 pins over capacitance and 35 over slew, and
+  5 clock pins at 247 ps against 150 ps at the typical corner. Long top nets
+  were extracted at up to 3.7 times the flow's wire estimate. Buffering them
+  before global routing (r7) and a repair on the routed database (r4eco) were
+  tried and did not converge (runs/first-route.rst)
+* flat timing across the lane boundary (scripts/flat_timing.sh) fails with the
+  same misses, and 40 ps worse on setup than sign-off with the lane's views
+* antenna diodes stand beside the 326 lane inputs only; diodes beside the gates
+  that the lanes drive kept global routing from converging. The router's check
+  and sign-off's antenna check pass, but the stricter deck
+  (scripts/antenna_strict.sh) flags three top gates on lane 0's acc_data
+  outputs (ratios 214 to 453) and five SRAM input gates (200 to 268), run r6
+* revision B (the ECO) and the hand-off of both revisions
+* the mutant survivors (two at the top, three at the lane), each argued in
+  runs/mutants.rst to change nothing at the ports
 
 ## Using the repository
 
 Required tools: the installed `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys, OpenROAD, Verilator, KLayout and
-the IHP SG13G2 kit at `$PDK_ROOT`.
+OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus
+Verilog, KLayout and the IHP SG13G2 kit at `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`:
 
     make test
 
 It runs the model's unit tests, checks that the committed test cases match
-their generator, runs lock, design, bench and mutants at both levels, places
-the lane and checks its floorplan, synthesizes the top, and runs the early
-constraint checks of both levels. It ends with a line `N passed, N failed`.
-Items that are known to fail stand in signoff/pending, so `signoff` reports
-them as open rather than failed.
+their generator, runs the four-state reset simulation, runs lock, design,
+bench, mutants and coverage at both levels, places the lane and checks its
+floorplan, synthesizes the top, and runs the early constraint checks of both
+levels. It ends with a line `N passed, N failed`. Items that are known to fail
+stand in signoff/pending, so `signoff` reports them as open rather than failed.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
+whole sign-off of each, then the project's own checks. It takes about two
+hours on 8 threads.
 
 Other targets:
 
@@ -81,11 +119,17 @@ Other targets:
 | --- | --- |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make lint` | Verilator lint of the whole RTL |
-| `make -f flow/flow.mk lane-place` | lane through detailed placement |
-| `make -f flow/flow.mk top-place` | top through detailed placement, with the lane's views |
+| `make lane-place`, `make top-place` | a level through detailed placement |
+| `make lane-final`, `make top-final` | a level through routing and GDS, every stage saved |
+| `make lane-abstract` | the lane's LEF and one Liberty view per corner, each in a session of its own |
+| `make signoff-lane`, `make signoff-top` | the whole sign-off run of one level |
+| `make own-checks` | four-state reset simulation, scan flush, flat timing, summed IR drop, utilization, clock report, strict antenna deck |
+| `make top-paths PATHS_STAGE=4_cts CORNER=slow` | worst paths of a stage at one corner |
+| `make lane-grt-record`, `make top-grt-record` | overflow by layer, pin access and a congestion map |
 
 Keep `build/` as a link to a folder under /var/cache, so that a run starts
-from an empty folder and large results stay off the work tree.
+from an empty folder and large results stay off the work tree. A stage runs
+again only when the content of its inputs changes.
 
 ## Documents
 
@@ -93,4 +137,5 @@ from an empty folder and large results stay off the work tree.
 * doc/interface.rst: ports, ring packets and registers
 * doc/design_review.rst: the review findings and the runs that cover them
 * doc/integration.rst: notes for chip integration
-* runs/: the run table and the records of the runs that decided something
+* runs/: the run table, the records of the runs that decided something, and
+  report excerpts and pictures of each routed run
