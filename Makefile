@@ -58,8 +58,17 @@ floorplan-check: lane-place top-floorplan
 	CHECK_LEVEL=rpe_top CHECK_ODB=$(TOP_RESULTS)/3_2_place_iop.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Whole sign-off of both levels from a clean checkout, then the project's
-# own checks. It takes hours and runs outside CI.
-signoff: signoff-lane signoff-top signoff-top-revb own-checks handoff
+# own checks. It takes hours and runs outside CI. Independent parts run side
+# by side in three phases (the lane's sign-off beside the top's layout; the
+# top's and revision B's sign-off beside the strict antenna deck), each flow
+# session on its own pinned thread count; a phase goes on past a failed
+# part (-k) and the target fails at the end if any part failed.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-lane top-eco-rounds || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-top signoff-top-revb antenna-strict || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(filter-out antenna-strict,$(OWN_CHECKS)) handoff || status=1; \
+	exit $$status
 
 signoff-lane: lane-final
 	signoff run signoff/rpe_lane.toml
@@ -75,7 +84,8 @@ signoff-top-revb: top-eco-rounds revb-synth
 	$(MAKE) --no-print-directory revb-disturbance REVA_VARIANT=$(TOP_SIGNED) FLOW_VARIANT=$(REVB_SIGNED)
 	signoff run signoff/rpe_top_revb.toml -D variant=$(REVB_SIGNED) -D reva=$(TOP_SIGNED)
 
-own-checks: xcheck scan-flush flat-timing ir-sum utilization clock-report antenna-strict
+OWN_CHECKS = xcheck scan-flush flat-timing ir-sum utilization clock-report antenna-strict
+own-checks: $(OWN_CHECKS)
 
 # Four-state simulation of the RTL after reset
 xcheck:

@@ -4,7 +4,8 @@ FLOW_VARIANT ?= base
 LANE_RTL ?= $(sort $(wildcard rtl/rpe_lane*.v))
 TOP_RTL ?= $(filter-out rtl/rpe_lane%,$(sort $(wildcard rtl/*.v)))
 
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(FLOW_VARIANT)
+# ORFS's stages of one design run one after another, also under make -j
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(FLOW_VARIANT)
 FLOW_LANE = $(FLOW_ORFS) DESIGN_CONFIG=flow/rpe_lane/config.mk LANE_RTL="$(LANE_RTL)"
 # The top's global route puts antenna diodes at the lanes' pins first, and
 # its GDS takes in the lane's
