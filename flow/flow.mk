@@ -226,14 +226,16 @@ top-paths:
 	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/report_paths.tcl RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE)_$(CORNER) \
 	  PATHS_STAGE=$(PATHS_STAGE) CORNERS=$(CORNER)
 
-# Timing ECO rounds of the top in the sign-off build. Each round repairs
-# the routed database of the round before with sign-off's extraction of it.
-# Two rounds: buffers that a round adds have only the flow's estimate until
-# the next extraction. Sign-off judges the last round's database.
-TOP_SIGNED = $(FLOW_VARIANT)-eco2
+# ECO rounds of the top in the sign-off build. Each round repairs the
+# routed database of the round before with sign-off's extraction of it.
+# Two timing rounds: buffers that a round adds have only the flow's estimate
+# until the next extraction. A third round mends the drivers that carry more
+# than their Liberty limits allow on that extraction (eco_electrical.tcl).
+# Sign-off judges the last round's database.
+TOP_SIGNED = $(FLOW_VARIANT)-eco3
 TOP_SIGNED_RESULTS = build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(TOP_SIGNED)
 .PHONY: top-eco-rounds
-top-eco-rounds: $(FLOW_STAMPS)/top-eco2.done
+top-eco-rounds: $(FLOW_STAMPS)/top-eco3.done
 
 $(FLOW_STAMPS)/top-eco1.sum: FORCE
 	$(call flow_digest,flow/scripts/eco_timing.tcl)
@@ -246,6 +248,14 @@ $(FLOW_STAMPS)/top-eco2.done: $(FLOW_STAMPS)/top-eco1.done
 	$(MAKE) --no-print-directory top-eco ECO_SOURCE=$(FLOW_VARIANT)-eco1 FLOW_VARIANT=$(FLOW_VARIANT)-eco2 LANE_VIEWS=$(LANE_VIEWS)
 	touch $@
 
+$(FLOW_STAMPS)/top-eco3.sum: FORCE
+	$(call flow_digest,flow/scripts/eco_electrical.tcl)
+
+$(FLOW_STAMPS)/top-eco3.done: $(FLOW_STAMPS)/top-eco3.sum $(FLOW_STAMPS)/top-eco2.done
+	$(MAKE) --no-print-directory top-eco ECO_SOURCE=$(FLOW_VARIANT)-eco2 FLOW_VARIANT=$(FLOW_VARIANT)-eco3 \
+	  ECO_SCRIPT=flow/scripts/eco_electrical.tcl LANE_VIEWS=$(LANE_VIEWS)
+	touch $@
+
 # Timing ECO on a routed top: make top-eco ECO_SOURCE=VARIANT FLOW_VARIANT=NEW
 # Repairs the routed database of ECO_SOURCE with sign-off's extraction of it
 # at every corner, routes the changes and writes the final database and GDS
@@ -253,6 +263,7 @@ $(FLOW_STAMPS)/top-eco2.done: $(FLOW_STAMPS)/top-eco1.done
 ECO_SOURCE ?= base
 ECO_FROM = build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(ECO_SOURCE)
 ECO_SPEF_RUN = build/signoff-spef-$(ECO_SOURCE)
+ECO_SCRIPT ?= flow/scripts/eco_timing.tcl
 .PHONY: top-eco
 top-eco:
 	signoff run signoff/rpe_top.toml -D variant=$(ECO_SOURCE) --only parasitics --out $(ECO_SPEF_RUN)
@@ -260,7 +271,7 @@ top-eco:
 	cp $(ECO_FROM)/6_final.odb $(TOP_RESULTS)/6_eco_in.odb
 	cp $(ECO_FROM)/6_final.sdc $(TOP_RESULTS)/6_eco_in.sdc
 	cp $(ECO_FROM)/1_2_yosys.v $(ECO_FROM)/1_2_yosys.sdc $(ECO_FROM)/1_synth.sdc $(TOP_RESULTS)/
-	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
+	$(FLOW_TOP) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 	$(FLOW_TOP) do-6_report do-gds

@@ -31,7 +31,9 @@ if {!$misses} {
   puts "ECO: nothing to repair, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  return
+  # The script runs as openroad's main script, where a return outside a
+  # procedure is an error
+  exit 0
 }
 
 # Note every cell's place and master, to find what the round changes

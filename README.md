@@ -144,9 +144,10 @@ levels. It ends with a line `N passed, N failed`. Items that are known to fail
 stand in signoff/pending, so `signoff` reports them as open rather than failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-top's two timing ECO rounds, builds revision B by its ECO, runs the whole
-sign-off of the lane, of the top and of revision B, then the project's own
-checks, and writes the hand-off. It takes about five hours on 8 threads.
+top's two timing ECO rounds and its electrical round, builds revision B by
+its ECO, runs the whole sign-off of the lane, of the top and of revision B,
+then the project's own checks, and writes the hand-off. Independent parts
+run side by side in three phases; each flow session runs on 8 threads.
 
 Other targets:
 
@@ -162,7 +163,7 @@ Other targets:
 | `make top-paths PATHS_STAGE=4_cts CORNER=slow` | worst paths of a stage at one corner |
 | `make lane-grt-record`, `make top-grt-record` | overflow by layer, pin access and a congestion map |
 | `make top-floorplan` | the top through floorplan and pin placement, as CI checks it |
-| `make top-eco-rounds` | two timing ECO rounds on the routed top, each with sign-off's extraction of the round before |
+| `make top-eco-rounds` | two timing ECO rounds and an electrical round (flow/scripts/eco_electrical.tcl) on the routed top, each with sign-off's extraction of the round before |
 | `make revb-rtl`, `make revb-synth` | revision B's RTL (rtl/ with eco/revb.patch applied, in build/revb/rtl) and its synthesis |
 | `make revb-eco REVA_VARIANT=A FLOW_VARIANT=B` | the revision B ECO on revision A's routed database, then its GDS |
 | `make revb-disturbance`, `make revb-eco-record` | cells added and moved by the ECO (at most 100), and its route and site records |
