@@ -319,7 +319,25 @@ records that show it.
        600 um get a diode beside the pin. Sign-off's antenna check cannot
        see nets that cross the lane's abstract, so the strict deck stands in.
      - scripts/antenna_strict.sh on r14-eco2: 2 gates above 220 (267 and
-       263) at the inputs of the acc_data[7] output buffers, open
+       263) at the inputs of the acc_data[7] output buffers. The electrical
+       round puts a diode beside each lane output's buffer (234), after
+       which the deck flags four SRAM input gates at 202.5 to 209.8 on
+       Metal2 and no lane gate (runs/r14/r14.rst, electrical round); the
+       four stay open
+   * - C8
+     - Electrical after the timing rounds (r14-eco2): 13 pins over their
+       Liberty load limit (worst place18976/X, a buf_1, at 395 fF against
+       300 fF; two SRAM outputs at 71 and 69 fF against 64 fF) and 2 over
+       slew, on nets the rounds had judged on estimates. Two repairs on the
+       placement estimate failed (r14-eco3a: 12 pins still over and a hold
+       miss; r14-eco3b: stopped on RSZ-3006).
+     - serious
+     - An electrical ECO round (flow/scripts/eco_electrical.tcl) judges
+       every driver on sign-off's extraction with 15% to spare: a larger
+       drive of the same family where there is one (48), else a buffer
+       beside the driver (22, 20 of them at SRAM outputs).
+     - sign-off electrical, slack and clocks pass on r14-eco3
+       (runs/r14/r14.rst); whole runs in the clean `make signoff`
    * - C7
      - CI held only the lane's floorplan.
      - minor

@@ -31,5 +31,7 @@ r13-top,2026-12-23,working tree after b57521b,rpe_top,global placement stopped (
 r14-top,2026-12-23,1e0dae1,rpe_top,routed,0.002,0.000,-0.019,0,0,not read,not read,r14/r14.rst
 r14-eco1-top,2026-12-23,1e0dae1 with the ECO script before c3815ae,rpe_top,timing ECO routed (sign-off extraction; func SDC),0.047,0.000,-0.019,0,0,not read,not read,r14/r14.rst
 r14-eco2-top,2026-12-23,1e0dae1 and ECO script c3815ae,rpe_top,timing ECO routed (sign-off),0.047,0.000,0.025,0,see sign-off,not read,not read,r14/r14.rst
-r14-eco3-top,2026-12-23,working tree after c3815ae,rpe_top,timing ECO routed (sign-off timing groups),0.047,0.000,-0.027,0,not run,not read,not read,r14/r14.rst
+r14-eco3a-top,2026-12-23,working tree after c3815ae (named r14-eco3 before),rpe_top,timing ECO routed (sign-off timing groups),0.047,0.000,-0.027,0,not run,not read,not read,r14/r14.rst
 r14-eco2-revb-top,2026-12-23,1e0dae1 and ECO script of 1e0dae1,rpe_top revision B,revision B ECO routed (sign-off),see sign-off,see sign-off,see sign-off,0,see sign-off,not read,not read,revb/revb.rst
+r14-eco3-top,2026-12-23,7521fb2 on the database of r14-eco2,rpe_top,electrical ECO routed (sign-off groups parasitics slack electrical clocks),0.048,0.000,0.025,0,0,not read,not read,r14/r14.rst
+r14-eco3-revb-top,2026-12-23,7521fb2 on the database of r14-eco3,rpe_top revision B,revision B ECO routed (sign-off groups frozen parasitics electrical slack),0.048,0.000,0.025,0,see sign-off,not read,not read,r14/r14.rst

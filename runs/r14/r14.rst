@@ -103,8 +103,11 @@ pin's net runs on Metal3 and above inside the lane before it reaches the
 lane's driver. The other 17 marked gates lie between 203 and 210, among them
 the SRAM inputs, which were at up to 268 in r6.
 
-Attempt r14-eco3 (not kept)
----------------------------
+Attempt r14-eco3a (not kept)
+----------------------------
+
+(Called r14-eco3 in the records before the electrical round; the electrical
+round now carries that name, and its database replaced this one's.)
 
 A third round on r14-eco2 repaired slew and capacitance once more on the
 placement estimate with the measured wire values and a limit of 300 fF on
@@ -153,3 +156,66 @@ drc and levels, run again on their own on r14-eco2 (signoff run
 signoff/rpe_top.toml -D variant=r14-eco2 --only drc,levels), passed
 (runs/r14/signoff_drc_rerun.txt), so the markers of the whole run came from
 the lane's sign-off folder being rewritten during it.
+
+Electrical round r14-eco3
+-------------------------
+
+The third attempt reads the misses where sign-off reads them: on sign-off's
+extraction of r14-eco2 (build/signoff-spef-r14-eco2), with nothing judged on
+an estimate. flow/scripts/eco_electrical.tcl, the third ECO round of
+`make top-eco-rounds` (commit 7521fb2):
+
+* finds every driver whose load is above 85% of its own Liberty limit
+  (max_capacitance of the slow views, 300 fF for the x1 cells and scan
+  flops, 64 fF for an SRAM output) or whose net has a sink above 90% of the
+  2.507 ns slew limit: 185 drivers, after the clock tree's buffers and the
+  ports (the flow's port buffers) are left out;
+* gives a standard cell the smallest drive of its own family whose limit
+  carries the load within 80% (48 resized: 30 buffers to x2 or x4, one
+  inverter, one nand2 and 16 scan flops to sdfrbpq_2), so that no net and no
+  wire is added;
+* puts a buffer (sg13g2_buf_4) beside a driver that has no larger drive: 20
+  SRAM outputs between 54.5 and 70.9 fF, whose read paths have 0.5 to 1.0 ns
+  to spare, one scan port delay cell (scan_in_5_buf, 382 fF) and one nor3_2
+  (253 fF, slew);
+* puts a diode beside each lane output's buffer (234), for the strict
+  antenna deck's finding at acc_data[7] (below);
+* legalizes with every unchanged cell locked, routes the 413 touched nets
+  incrementally (0 violations after one antenna repair) and fills.
+
+A first version took an SRAM output only above its own limit; one at 63 fF
+before the round read 64.5 fF after its neighbours were routed again
+(sign-off electrical: 1 pin over). The trigger now applies to macro outputs
+too. Sign-off's groups on the result (signoff run signoff/rpe_top.toml -D
+variant=r14-eco3 --only parasitics,slack,electrical,clocks)::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   (no pin over; the pending row had to go)
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=7 setup_slack_ns=0.047518 hold_slack_ns=0.024949
+
+Before and after, at the slow corner with sign-off's extraction:
+
+==========================  ================  ================
+Figure                      r14-eco2          r14-eco3
+==========================  ================  ================
+Capacitance misses          13 (worst 395 fF) 0
+Slew misses                 2 (2.587 ns)      0
+Setup, func slow            +0.047 ns         +0.048 ns
+Hold, func fast             +0.024 ns         +0.025 ns
+Cells added / resized       -                 256 / 48
+==========================  ================  ================
+
+The strict antenna deck (scripts/antenna_strict.sh) on the round's first
+version, which had the same lane diodes, no longer flags the acc_data[7]
+buffers (263 and 267 in r14-eco2) nor the two gates near the lanes at 205;
+four SRAM input gates remain, each inside its SRAM and all on Metal2, within
+10% of the limit of 200: 202.5 at (1998, 825) um and 204.7 at (2010, 825) um
+in u_pbuf1_bank1, 205.7 at (1942, 592) um in u_pbuf0_bank1 and 209.8 at
+(1816, 124) um in u_cal_bank3.
+
+Revision B on it (make revb-eco REVA_VARIANT=r14-eco3
+FLOW_VARIANT=r14-eco3-revb) added its 6 cells and moved none, and its own
+groups (frozen, parasitics, electrical, slack) passed with setup +0.048 ns
+and hold +0.025 ns.
