@@ -324,6 +324,13 @@ records that show it.
        which the deck flags four SRAM input gates at 202.5 to 209.8 on
        Metal2 and no lane gate (runs/r14/r14.rst, electrical round); the
        four stay open
+   * - C7
+     - CI held only the lane's floorplan.
+     - minor
+     - CI runs the top through floorplan and pin placement and holds it to
+       scripts/check_floorplan.tcl (orientations, pin sides, halos, layers,
+       grid).
+     - CI step floorplan-check
    * - C8
      - Electrical after the timing rounds (r14-eco2): 13 pins over their
        Liberty load limit (worst place18976/X, a buf_1, at 395 fF against
@@ -338,10 +345,3 @@ records that show it.
        beside the driver (22, 20 of them at SRAM outputs).
      - sign-off electrical, slack and clocks pass on r14-eco3
        (runs/r14/r14.rst); whole runs in the clean `make signoff`
-   * - C7
-     - CI held only the lane's floorplan.
-     - minor
-     - CI runs the top through floorplan and pin placement and holds it to
-       scripts/check_floorplan.tcl (orientations, pin sides, halos, layers,
-       grid).
-     - CI step floorplan-check
