@@ -23,7 +23,7 @@ rpe_top,exceptions,15
 rpe_top,hold_slack_ns,0.024455
 rpe_top,max_delays_ns,7
 rpe_top,period_ns,7
-rpe_top,power_mw,39.1736
+rpe_top,power_mw,58.9634
 rpe_top,setup_slack_ns,0.047282
 rpe_top,synth_cells,47028
 rpe_top,timed_endpoints,28495
