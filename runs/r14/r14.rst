@@ -215,6 +215,14 @@ four SRAM input gates remain, each inside its SRAM and all on Metal2, within
 in u_pbuf1_bank1, 205.7 at (1942, 592) um in u_pbuf0_bank1 and 209.8 at
 (1816, 124) um in u_cal_bank3.
 
+No rule on the top's own wires separates these four: their nets carry 39
+to 47 um2 of Metal2 at the top, while unflagged SRAM inputs carry up to
+53 um2 (odb wire paths of r14-eco3 at every SRAM input). Their ratio comes
+from the SRAM's inner wiring, which its abstract does not show, and only the
+deck's own report names them. A diode at every SRAM input without one
+would take 429 diodes at nets with more than 5 um2 of Metal2, the kind of
+displacement that stopped global routing before; the four stay listed.
+
 Revision B on it (make revb-eco REVA_VARIANT=r14-eco3
 FLOW_VARIANT=r14-eco3-revb) added its 6 cells and moved none, and its own
 groups (frozen, parasitics, electrical, slack) passed with setup +0.048 ns
