@@ -281,6 +281,10 @@ top-eco:
 REVB_SYNTH_VARIANT ?= revb-syn
 REVB_TOP_RTL = $(patsubst rtl/%,$(REVB_RTL)/%,$(filter-out rtl/rpe_lane%,$(sort $(wildcard rtl/*.v))))
 .PHONY: revb-synth
+# The lane's views stay those of the build's own variant: the variant named
+# here is only the top's (a clean make signoff stopped on the lane views of
+# revb-syn, which no run writes)
+revb-synth: LANE_VIEWS := $(LANE_VIEWS)
 revb-synth: FLOW_VARIANT = $(REVB_SYNTH_VARIANT)
 revb-synth: TOP_RTL = $(REVB_TOP_RTL)
 revb-synth: revb-rtl $(FLOW_SRAM_VIEWS)
