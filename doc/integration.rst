@@ -10,7 +10,8 @@ east side, and the ring, clocks, resets and test signals arriving from the
 north.
 
 The block ships in two revisions. Revision A is the database that sign-off
-judges, the last round of the top's timing ECO. Revision B is a functional
+judges, the last of the top's ECO rounds (two timing rounds and an
+electrical round). Revision B is a functional
 ECO of four gates made on revision A's final database, which
 keeps the outline, the pins and their order, the placement and the clock
 tree. Either revision therefore fits the same slot in your floorplan and the
@@ -229,7 +230,7 @@ variables:
 Variable             Default                                Selects
 ==================== ====================================== ================================
 HANDOFF_REVISIONS    rev_a rev_b                            the revisions to deliver
-HANDOFF_REVA_VARIANT TOP_SIGNED (FLOW_VARIANT-eco2)         revision A's final database
+HANDOFF_REVA_VARIANT TOP_SIGNED (FLOW_VARIANT-eco3)         revision A's final database
 HANDOFF_REVB_VARIANT TOP_SIGNED-revb                        revision B's final database
 HANDOFF_REVA_SPEF    build/signoff/rpe_top/parasitics       revision A's extraction
 HANDOFF_REVB_SPEF    build/signoff/rpe_top_revb/parasitics  revision B's extraction
@@ -245,26 +246,18 @@ gives, and its extraction from the sign-off run of revision B.
 Open items
 ----------
 
-The block is not signed off. The figures below come from the top's whole
-sign-off run r6, the run named in the project overview, and the signed
-variant will replace them.
+Release 1.0 (commit cedfc5b, the clean ``make signoff`` run of the record
+"Release 1.0: make signoff from a clean checkout") signs off the lane, revision A and
+revision B: each passes its whole sign-off and the release bars, in both
+modes at every corner. Revision A's slow-corner setup slack is +0.048 ns and
+its fast-corner hold slack +0.025 ns; the result port meets its budget. What
+stays open:
 
-* The top misses setup by 0.377 ns at the slow corner inside the solver, and
-  the result port by 1.093 ns (res_data[13]), so the 3.15 ns output budget
-  of res_data is not yet met.
-* Hold misses by 0.054 ns at the fast corner and by 0.004 ns at the typical
-  corner, in both modes.
-* 28 pins exceed their capacitance limit and 35 their slew limit at the slow
-  corner, and 5 of 6,280 clock pins see 246.6 ps against 150 ps at the
-  typical corner.
-* Flat timing across the lane boundary shows the same misses and reads the
-  result port 40 ps worse than sign-off with the lane's timing views.
-* The strict antenna deck flags three top gates that lane 0's acc_data
-  outputs drive (ratios 214 to 453) and five SRAM input gates (200 to 268).
-  The router's check and sign-off's antenna check pass.
-* The signed variant of revision A, the output of the timing ECO rounds, and
-  its sign-off run have not been made, so no hand-off has been built from it.
-* Revision B's ECO and its sign-off run have not been made either, so
-  build/handoff/rev_b does not exist yet.
+* The strict antenna deck, which counts no diode that only a higher metal
+  joins, flags four SRAM input gates at ratios of 202.5 to 209.8 against 200,
+  on Metal2 inside u_pbuf1_bank1 (two), u_pbuf0_bank1 and u_cal_bank3. The
+  router's check and sign-off's antenna check pass.
+* The result port's registers sit in the spine, 1.1 mm from the east pins;
+  the port meets its budget through buffers, without a register slice.
 * Two mutants at the top and three at the lane survive the testbench. Each
   is argued to change nothing at the ports.

@@ -35,3 +35,5 @@ r14-eco3a-top,2026-12-23,working tree after c3815ae (named r14-eco3 before),rpe_
 r14-eco2-revb-top,2026-12-23,1e0dae1 and ECO script of 1e0dae1,rpe_top revision B,revision B ECO routed (sign-off),see sign-off,see sign-off,see sign-off,0,see sign-off,not read,not read,revb/revb.rst
 r14-eco3-top,2026-12-23,7521fb2 on the database of r14-eco2,rpe_top,electrical ECO routed (sign-off groups parasitics slack electrical clocks),0.048,0.000,0.025,0,0,not read,not read,r14/r14.rst
 r14-eco3-revb-top,2026-12-23,7521fb2 on the database of r14-eco3,rpe_top revision B,revision B ECO routed (sign-off groups frozen parasitics electrical slack),0.048,0.000,0.025,0,see sign-off,not read,not read,r14/r14.rst
+release-top,2026-12-23,7521fb2 clean checkout (make signoff; second invocation at cedfc5b),rpe_top,base-eco3 routed after three ECO rounds (sign-off),0.048,0.000,0.025,0,0,891554,54310,release/release.rst
+release-lane,2026-12-23,7521fb2 clean checkout (make signoff; second invocation at cedfc5b),rpe_lane,routed (sign-off),0.272,0.000,0.036,0,0,401461,29249,release/release.rst

@@ -9,19 +9,18 @@ every profile it reports the pose, the head wear and the gauge-face loss in
 eight 64-bit words. The block holds ten 256x64 SRAMs, and the lane (rpe_lane)
 is hardened once and placed twice inside the top (rpe_top).
 
-![routed top level](runs/r14/rpe_top_final.png)
+![routed top level](runs/release/rpe_top_final.png)
 
-The design is **not signed off**. The lane passes its whole sign-off run
-(SIGNOFF PASS, 29 checks, at commit 1e0dae1 on its r3 database). The top of
-run r14, after two timing ECO rounds (r14-eco2), passes slack and clocks in
-both modes at every corner for the first time; its whole run fails
-electrical on 13 pins over 300 fF and 2 over slew on long nets, and drc, lvs
-and levels, which each passed when run again on their own.
-Revision B, built by its ECO on that database with four gates, passes 30
-checks and fails electrical on the same nets. Every miss stands in
-signoff/pending and in the open list below. The picture shows the top of r14-eco2: the lanes in the north band, the
-calibration and point buffer macro rows below them, and the spine between
-the two macro columns.
+**Release 1.0** is the clean `make signoff` run recorded in
+runs/release/release.rst, at commit cedfc5b (layout stages built from a clean
+checkout at 7521fb2, whose flow inputs are the same). In it the lane, the top
+and revision B each pass their whole sign-off and `signoff run --release`
+(SIGNOFF PASS at every level and revision, both modes, every corner). Every
+own check passes except the strict antenna deck, which still flags four SRAM
+input gates at ratios of 202.5 to 209.8 against 200 (signoff/pending; sign-off's
+own antenna check passes). The picture shows the top of that run (base-eco3):
+the lanes in the north band, the calibration and point buffer macro rows below
+them, and the spine between the two macro columns.
 
 ## RTL freeze
 
@@ -48,29 +47,31 @@ of both levels without synthesis buffers, and the ten SRAMs, over the core) at
 
 ## Targets and results
 
-Figures come from the runs in runs/runs.csv, from `signoff run` (runs/signoff.csv)
-and from the testbench under `signoff run --only lock,design,bench,mutants,coverage`.
+Figures come from the release run (runs/release/release.rst: `make signoff`
+at cedfc5b, sign-off runs of the lane, the top base-eco3 and revision B
+base-eco3-revb), unless the row names another run.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, lane | 7.0 ns, every mode and corner | setup +0.272 ns, hold +0.036 ns (sign-off) | r3, e3008f7 |
-| Clock, top | 7.0 ns, every mode and corner | setup +0.047 ns, hold +0.024 ns, result port met (sign-off) | r14-eco2, 1e0dae1 with ECO script c3815ae |
-| Clock, revision B | as revision A | setup +0.047 ns, hold +0.024 ns; whole sign-off 30 checks pass, electrical fails | r14-eco2-revb, 1e0dae1 |
-| Electrical, top | Liberty's limits and 300 fF | 13 pins over capacitance (worst 395 fF), 2 over slew (2.587 ns against 2.507 ns) (open) | r14-eco2, 1e0dae1 |
-| Revision B disturbance | at most 100 cells added or moved | 6 added (4 gates, 2 antenna diodes), 0 moved | r14-eco2-revb, `make revb-disturbance` |
+| Clock, lane | 7.0 ns, every mode and corner | setup +0.272 ns, hold +0.036 ns (sign-off) | release, rpe_lane |
+| Clock, top | 7.0 ns, every mode and corner | setup +0.048 ns, hold +0.025 ns, result port met (sign-off) | release, base-eco3 |
+| Clock, revision B | as revision A | setup +0.048 ns, hold +0.025 ns (sign-off) | release, base-eco3-revb |
+| Electrical, top and revision B | Liberty's limits | no pin over slew, capacitance or fanout | release |
+| Revision B disturbance | at most 100 cells added or moved | 6 added (4 gates, 2 antenna diodes), 0 moved | release, `make revb-disturbance` |
 | Placed slack, lane | within about 5% of the period | setup WNS +0.467 ns at the slow corner | r3 placement, e3008f7 |
-| Placed slack, top | within about 5% of the period | setup WNS -0.700 ns at the slow corner with the measured wire values (+0.090 ns in p6 with the platform's) | r14, 1e0dae1 |
-| Scan chains | eight at the top, no clock mixed | 8 chains shift through (SCAN PASS) | r14-eco2, 1e0dae1 |
-| Clock tree, top | fanout 8, leaves with two free sinks at the ECO site | insertion 2.78 ns slow, 1.44 ns fast; spread 0.57 and 0.39 ns; clock slew met; 97 leaves with two free sinks near the ECO site | r14-eco2, 1e0dae1 |
-| Profile interval | at most 2,048 cycles | 1,794 cycles | testbench workload run, e3008f7 |
-| Result latency | at most 2,100 cycles | 1,816 cycles | testbench workload run, e3008f7 |
-| Cells, lane | 23,000 in the size table, 27,000 allowed | 23,847 without buffers (30,394 with) | r3, e3008f7 |
-| Cells, top without lanes | 36,000 in the size table, 42,000 allowed | 37,396 without buffers (47,319 with) | p6, e3008f7 |
-| Utilization at RTL freeze | 52% | 51.9% | `make utilization`, e3008f7 |
-| Static IR drop | 3% per rail (2% top, 1% lane) | VDD 0.093% lane + 0.271% top = 0.364%, VSS 0.078% + 0.143% = 0.221% | r3 and r14-eco2, `scripts/ir_sum.py` |
-| Power | | lane 9.89 mW; top 39.17 mW (r14-eco2) and revision B 58.96 mW (r14-eco2-revb), with both lanes, on the workload at the typical corner; the two top figures disagree, see the open list | r3, r14-eco2 |
-| Line and branch coverage | 90% | lane 100% and 98.0%, top 99.8% and 98.8% | `signoff run --only ...,mutants,coverage`, e3008f7 |
-| Mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | r3 and r6 sign-off runs, ff4781b bench |
+| Placed slack, top | within about 5% of the period | setup WNS -0.700 ns at the slow corner with the measured wire values (+0.090 ns in p6 with the platform's) | r14, 1e0dae1 (the release's flow inputs are the same) |
+| Scan chains | eight at the top, no clock mixed | 8 chains shift through (SCAN PASS) | release |
+| Clock tree, top | fanout 8, leaves with two free sinks at the ECO site | insertion 2.87 ns slow; skew 0.55 ns; clock slew 91 ps (sign-off) | release, base-eco3 |
+| Profile interval | at most 2,048 cycles | 1,794 cycles | release bench |
+| Result latency | at most 2,100 cycles | 1,816 cycles | release bench |
+| Cells, lane | 23,000 in the size table, 27,000 allowed | 23,841 logic cells (30,393 with synthesis buffers), 29,249 placed | release, rpe_lane |
+| Cells, top without lanes | 36,000 in the size table, 42,000 allowed | 37,214 logic cells (47,028 with synthesis buffers), 54,310 placed | release, base-eco3 |
+| Utilization at RTL freeze | 52% | 51.9% | `make utilization` |
+| Static IR drop | 3% per rail (2% top, 1% lane) | lane 0.093%, top 0.272% (sign-off); summed per rail by scripts/ir_sum.py: IR SUM PASS | release |
+| Power | | lane 9.89 mW; top 58.96 mW with both lanes, on the workload at the typical corner | release |
+| Line and branch coverage | 90% | lane 100% and 98.0%, top 99.8% and 98.8% | release |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 93.3% and 95%, top 96.7% and 95% | release |
+| Strict antenna deck | ratio 200 | 4 SRAM input gates at 202.5 to 209.8 (open) | release |
 
 ## What is closed and what is open
 
@@ -78,51 +79,41 @@ Closed:
 
 * the specification, the interface description and the review table, with
   revision B specified and reviewed (R15 to R17) and the closure findings
-  C1 to C7 (doc/design_review.rst)
+  C1 to C8 (doc/design_review.rst)
 * the reference model with its revision switch, its unit tests and the test
   cases it generates
 * the RTL of every unit, built at full size with LANES = 2, frozen, with the
   two changes since freeze listed above; revision B as a patch in eco/
 * the self-checking testbench: twelve runs at each level and for revision B,
   all passing, with coverage and mutants of both revisions in CI
-* the lane: routed, GDS, SIGNOFF PASS in both modes at every corner (r3,
-  whole run again at commit 1e0dae1)
-* the top (r14-eco2): routed on the frozen outline; its whole sign-off run
-  (runs/r14/signoff.txt) passes slack and clocks in both modes at every
-  corner and 24 other checks. Flat timing across the lanes, scan flush, the
-  clock report, utilization and the four-state reset simulation pass
-* the summed static IR drop of lane and top (runs/r14/ir_sum.txt)
-* revision B (r14-eco2-revb): four gates by a script on revision A's routed
-  database, 6 cells added and none moved, incremental route with no
-  overflow, frozen and equiv pass
+* the lane, the top and revision B: SIGNOFF PASS in their whole runs and
+  under `signoff run --release`, from `make signoff` (release 1.0)
+* the top's electrical misses, by the electrical ECO round
+  (flow/scripts/eco_electrical.tcl, runs/r14/r14.rst), and the lane output
+  gates that the strict antenna deck flagged, by diodes in the same round
+* own checks of the release run: flat timing across the lanes, scan flush,
+  the clock report, utilization, the summed IR drop and the four-state reset
+  simulation pass
+* revision B: four gates by a script on revision A's routed database, 6
+  cells added and none moved, frozen and equiv pass
 * CI: the top through floorplan and pin placement, held to the floorplan
   check; revision B's bench, mutants and coverage
-* the hand-off of both revisions, built by `make handoff` from r14-eco2 and
-  r14-eco2-revb with their sign-off extraction (doc/integration.rst)
+* the hand-off of both revisions, built by `make handoff` in the release run
+  (doc/integration.rst)
+* the power figures: r14-eco2's 39.2 mW lacked the lanes, whose sign-off
+  folder was being rewritten during that run; with the lane's report in place
+  the top counts both copies (58.96 mW)
 
-Open, with the figure of each (signoff/pending):
+Open, with the figure of each:
 
-* the top's whole run also failed lvs, levels and drc, each of which passed
-  when run again on its own on the same database (runs/r14/signoff_lvs_rerun.txt,
-  runs/r14/signoff_drc_rerun.txt). The whole run read the lane's sign-off
-  folder while a run of the lane rewrote it; a whole run of the top that
-  passes them in one go has not been made. Its power figure (39.2 mW) also
-  differs from revision B's (59.0 mW) on the same workload, which is not
-  explained
-* electrical at the top and in revision B: 13 pins over 300 fF (worst
-  395 fF) and 2 over slew (2.587 ns against 2.507 ns), on long nets whose
-  buffers the timing ECO placed from extracted parasitics. A third ECO
-  round that repaired them on the measured wire estimate with the 300 fF
-  limit (r14-eco3) left 12 pins over and opened a hold miss of -0.027 ns,
-  and was not kept (runs/r14/r14.rst)
-* the strict antenna deck: 2 gates above a ratio of 220 (267 and 263), the
-  input gates of the lane output buffers of acc_data[7], whose pin nets run
-  on Metal3 and above inside the lane (4 gates up to 453 in r6)
+* the strict antenna deck: four SRAM input gates at ratios of 202.5 to 209.8
+  against 200, on Metal2 inside u_pbuf1_bank1 (two), u_pbuf0_bank1 and
+  u_cal_bank3. Their ratio comes from the SRAMs' inner wiring, which the
+  abstract does not show; no rule on the top's own wires separates them
+  from the other SRAM inputs (runs/r14/r14.rst). signoff/pending lists them
 * the result port's registers stay in the spine: placing them beside the
   pins failed in four runs (runs/r8/r8.rst) and needs a register slice at
   the port, an RTL change; the port meets its budget by buffering
-* release 1.0: no clean `make signoff` run has been made yet, so the figures
-  above come from the runs named, not from one build from a clean checkout
 * the mutant survivors (two at the top, three at the lane), each argued in
   runs/mutants.rst to change nothing at the ports
 
