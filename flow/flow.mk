@@ -231,11 +231,14 @@ top-paths:
 # Two timing rounds: buffers that a round adds have only the flow's estimate
 # until the next extraction. A third round mends the drivers that carry more
 # than their Liberty limits allow on that extraction (eco_electrical.tcl).
+# A fourth round puts diodes at the SRAM inputs whose antenna ratio, read
+# from the routed wires, is near the limit with no diffusion in reach
+# (eco_antenna.tcl); it needs no extraction.
 # Sign-off judges the last round's database.
-TOP_SIGNED = $(FLOW_VARIANT)-eco3
+TOP_SIGNED = $(FLOW_VARIANT)-eco4
 TOP_SIGNED_RESULTS = build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(TOP_SIGNED)
 .PHONY: top-eco-rounds
-top-eco-rounds: $(FLOW_STAMPS)/top-eco3.done
+top-eco-rounds: $(FLOW_STAMPS)/top-eco4.done
 
 $(FLOW_STAMPS)/top-eco1.sum: FORCE
 	$(call flow_digest,flow/scripts/eco_timing.tcl)
@@ -256,6 +259,14 @@ $(FLOW_STAMPS)/top-eco3.done: $(FLOW_STAMPS)/top-eco3.sum $(FLOW_STAMPS)/top-eco
 	  ECO_SCRIPT=flow/scripts/eco_electrical.tcl LANE_VIEWS=$(LANE_VIEWS)
 	touch $@
 
+$(FLOW_STAMPS)/top-eco4.sum: FORCE
+	$(call flow_digest,flow/scripts/eco_antenna.tcl flow/scripts/sram_antenna.tcl,$(ANTENNA_TRIGGER))
+
+$(FLOW_STAMPS)/top-eco4.done: $(FLOW_STAMPS)/top-eco4.sum $(FLOW_STAMPS)/top-eco3.done
+	$(MAKE) --no-print-directory top-eco ECO_SOURCE=$(FLOW_VARIANT)-eco3 FLOW_VARIANT=$(FLOW_VARIANT)-eco4 \
+	  ECO_SCRIPT=flow/scripts/eco_antenna.tcl ECO_SPEF=0 LANE_VIEWS=$(LANE_VIEWS)
+	touch $@
+
 # Timing ECO on a routed top: make top-eco ECO_SOURCE=VARIANT FLOW_VARIANT=NEW
 # Repairs the routed database of ECO_SOURCE with sign-off's extraction of it
 # at every corner, routes the changes and writes the final database and GDS
@@ -264,15 +275,21 @@ ECO_SOURCE ?= base
 ECO_FROM = build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(ECO_SOURCE)
 ECO_SPEF_RUN = build/signoff-spef-$(ECO_SOURCE)
 ECO_SCRIPT ?= flow/scripts/eco_timing.tcl
+ECO_SPEF ?= 1
+# The antenna round protects SRAM inputs from this ratio on (the rule's
+# limit is 200; the margin covers the ratio's rise when the round's routes
+# change)
+ANTENNA_TRIGGER ?= 180
 .PHONY: top-eco
 top-eco:
-	signoff run signoff/rpe_top.toml -D variant=$(ECO_SOURCE) --only parasitics --out $(ECO_SPEF_RUN)
+	if [ "$(ECO_SPEF)" = 1 ]; then \
+	  signoff run signoff/rpe_top.toml -D variant=$(ECO_SOURCE) --only parasitics --out $(ECO_SPEF_RUN); fi
 	mkdir -p $(TOP_RESULTS)
 	cp $(ECO_FROM)/6_final.odb $(TOP_RESULTS)/6_eco_in.odb
 	cp $(ECO_FROM)/6_final.sdc $(TOP_RESULTS)/6_eco_in.sdc
 	cp $(ECO_FROM)/1_2_yosys.v $(ECO_FROM)/1_2_yosys.sdc $(ECO_FROM)/1_synth.sdc $(TOP_RESULTS)/
 	$(FLOW_TOP) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics
+	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics ANTENNA_TRIGGER=$(ANTENNA_TRIGGER)
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 	$(FLOW_TOP) do-6_report do-gds
 
