@@ -11,22 +11,24 @@
 # inputs that the stricter reading of the rule flags.
 #
 # sram_antenna_pins returns, for each SRAM input on a routed signal net, the
-# ratio predicted by that reading: the SRAM's own ratio plus the top's
-# Metal2 area that the pin reaches through Metal1, Via1 and Metal2 only,
-# over the SRAM's gate area. A standard cell's output pin or a diode in the
-# same piece protects the gate. Other gates in the piece would lower the
-# ratio; they are left out, so the figure errs high.
+# ratio predicted by that reading: the SRAM's own Metal1 ratio, plus all
+# Metal2 in the piece that the pin reaches through Metal1, Via1 and Metal2
+# only (the top's wires and each SRAM pin's own Metal2 from its LEF), over
+# all gate area in that piece (SRAM and standard-cell inputs with LEF
+# figures). A standard cell's output pin or a diode in the same piece
+# protects the gate.
 
-# Pin antenna figures of every macro in the LEF files: a dict from
-# MACRO/PIN to {gate_area cumulative_ratio}, Metal2 entries only
+# Pin antenna figures of every cell in the LEF files: a dict from CELL/PIN
+# to {gate_area cumulative_ratio partial_metal2_area}. The gate area is the
+# Metal2 entry where the pin has one (the SRAMs), else the first (standard
+# cells, on Metal1); the cumulative ratio and the partial area are the
+# Metal2 entries, empty and 0 where the pin has none.
 proc sram_antenna_lef {lef_files} {
   set figures [dict create]
   foreach lef $lef_files {
     set channel [open $lef]
     set macro ""
     set pin ""
-    set gate ""
-    set car ""
     while {[gets $channel line] >= 0} {
       if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
         set macro $name
@@ -34,13 +36,18 @@ proc sram_antenna_lef {lef_files} {
         set pin $name
         set gate ""
         set car ""
-      } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)\s+LAYER\s+Metal2\s*;} $line -> value]} {
-        set gate $value
+        set partial 0.0
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)\s+LAYER\s+(\S+)\s*;} $line -> value layer]} {
+        if {$gate eq "" || $layer eq "Metal2"} {
+          set gate $value
+        }
       } elseif {$pin ne "" && [regexp {^\s*ANTENNAMAXAREACAR\s+([0-9.eE+-]+)\s+LAYER\s+Metal2\s*;} $line -> value]} {
         set car $value
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNAPARTIALMETALAREA\s+([0-9.eE+-]+)\s+LAYER\s+Metal2\s*;} $line -> value]} {
+        set partial $value
       } elseif {$pin ne "" && [regexp "^\\s*END\\s+[string map {[ \\[ ] \\]} $pin]\\s*$" $line]} {
-        if {$gate ne "" && $car ne ""} {
-          dict set figures $macro/$pin [list $gate $car]
+        if {$gate ne ""} {
+          dict set figures $macro/$pin [list $gate $car $partial]
         }
         set pin ""
       }
@@ -104,7 +111,8 @@ proc sram_antenna_joined {a b} {
 }
 
 # For each SRAM input pin on a routed net: a list of
-# {iterm net ratio m2_area gate_area car protected}
+# {iterm net ratio m2_area gate_area car protected}, where m2_area is the
+# top's Metal2 in the pin's piece and gate_area all gate area in it
 proc sram_antenna_pins {sram_master figures} {
   set block [ord::get_db_block]
   set low_layers {Metal1 Metal2}
@@ -119,10 +127,10 @@ proc sram_antenna_pins {sram_master figures} {
         continue
       }
       set key $sram_master/[[$iterm getMTerm] getName]
-      if {![dict exists $figures $key]} {
+      if {![dict exists $figures $key] || [lindex [dict get $figures $key] 1] eq ""} {
         continue
       }
-      lassign [dict get $figures $key] gate car
+      lassign [dict get $figures $key] gate car partial
 
       # Wire boxes on Metal1 and Metal2, and Via1; a Via2 box counts as
       # Metal2 (its lower enclosure), and higher vias and metals are cut off
@@ -143,22 +151,29 @@ proc sram_antenna_pins {sram_master figures} {
         continue
       }
 
-      # The pins on the net: this SRAM pin on Metal2, standard cells' pins
-      # on Metal1; a standard cell's output or a diode is diffusion
-      set target [llength $nodes]
-      set box [$iterm getBBox]
-      lappend nodes [list {Metal2} [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0.0]
+      # The pins on the net: macro pins on Metal2, standard cells' pins on
+      # Metal1. A standard cell's output or a diode is diffusion; an input
+      # with antenna figures is a gate, with its macro's own Metal2
+      set target -1
       set diffusion {}
+      set gates [dict create]
       foreach other [$net getITerms] {
         set master [[$other getInst] getMaster]
-        if {[$master isBlock]} {
+        set other_key [$master getName]/[[$other getMTerm] getName]
+        set box [$other getBBox]
+        set layer [expr {[$master isBlock] ? "Metal2" : "Metal1"}]
+        set index [llength $nodes]
+        if {$other eq $iterm} {
+          set target $index
+        } elseif {![$master isBlock] && ([$other isOutputSignal] || [string match *antenna* [$master getName]])} {
+          lappend diffusion $index
+        } elseif {![$other isInputSignal] || ![dict exists $figures $other_key]} {
           continue
         }
-        if {[$other isOutputSignal] || [string match *antenna* [$master getName]]} {
-          set box [$other getBBox]
-          lappend diffusion [llength $nodes]
-          lappend nodes [list {Metal1} [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0.0]
+        if {[$other isInputSignal] && [dict exists $figures $other_key]} {
+          dict set gates $index [dict get $figures $other_key]
         }
+        lappend nodes [list [list $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0.0]
       }
 
       # The piece that the pin reaches through Metal2 and below
@@ -176,8 +191,15 @@ proc sram_antenna_pins {sram_master figures} {
         }
       }
       set area 0.0
+      set metal2 0.0
+      set gate_area 0.0
       foreach i [dict keys $seen] {
         set area [expr {$area + [lindex $nodes $i 5]}]
+        if {[dict exists $gates $i]} {
+          lassign [dict get $gates $i] other_gate other_car other_partial
+          set gate_area [expr {$gate_area + $other_gate}]
+          set metal2 [expr {$metal2 + $other_partial}]
+        }
       }
       set protected 0
       foreach i $diffusion {
@@ -185,8 +207,11 @@ proc sram_antenna_pins {sram_master figures} {
           set protected 1
         }
       }
-      set ratio [expr {$car + $area / $gate}]
-      lappend result [list $iterm $net $ratio $area $gate $car $protected]
+
+      # The SRAM's own Metal1 ratio, plus all Metal2 of the piece over all
+      # its gates
+      set ratio [expr {$car - $partial / $gate + ($area + $metal2) / $gate_area}]
+      lappend result [list $iterm $net $ratio $area $gate_area $car $protected]
     }
   }
   return $result
