@@ -5,7 +5,7 @@ PYTHON ?= python3
 
 .PHONY: all test ci cases cases-check model-test lint signoff-function signoff-early \
         signoff-early-lane signoff-early-top floorplan-check clean signoff signoff-lane \
-        signoff-top own-checks xcheck scan-flush flat-timing ir-sum utilization outline antenna-strict \
+        signoff-top own-checks xcheck scan-flush flat-timing ir-sum utilization outline antenna-strict antenna-calibrate \
         clock-report
 
 all: test
@@ -107,6 +107,19 @@ ir-sum:
 # The kit's antenna deck on the top's GDS with no diode counted as protection
 antenna-strict: top-eco-rounds
 	bash scripts/antenna_strict.sh $(TOP_SIGNED_RESULTS)/6_final.gds rpe_top
+
+# Calibration of the antenna round's reading against the strict deck with a
+# lower reporting floor, on a routed top: make antenna-calibrate
+# CALIBRATE_VARIANT=base (a measurement, not a check; runs/antenna)
+CALIBRATE_VARIANT ?= base
+CALIBRATE_DIR = build/antenna_calibrate/$(CALIBRATE_VARIANT)
+.PHONY: antenna-calibrate
+antenna-calibrate:
+	mkdir -p $(CALIBRATE_DIR)
+	$(FLOW_TOP) FLOW_VARIANT=$(CALIBRATE_VARIANT) run RUN_SCRIPT=flow/scripts/antenna_reading.tcl \
+	  RUN_LOG_NAME_STEM=antenna_reading READING_STAGE=6_final READING_CSV=$(abspath $(CALIBRATE_DIR))/reading.csv
+	bash scripts/antenna_calibrate.sh build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(CALIBRATE_VARIANT)/6_final.gds \
+	  rpe_top $(CALIBRATE_DIR)/reading.csv $(CALIBRATE_DIR) | tee $(CALIBRATE_DIR)/compare.txt
 
 # Starting utilization against the outline, and the outline it asks for
 utilization:

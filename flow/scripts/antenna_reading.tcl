@@ -1,0 +1,8 @@
+# The antenna round's reading of a routed top, without changing it:
+# writes READING_CSV from the database of READING_STAGE
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(READING_STAGE).odb $::env(READING_STAGE).sdc
+source flow/scripts/sram_antenna.tcl
+set figures [sram_antenna_lef $::env(ADDITIONAL_LEFS)]
+set pins [sram_antenna_report [sram_antenna_pins $::env(SRAM_MASTER) $figures] $::env(READING_CSV)]
+puts "Antenna reading: [llength $pins] SRAM inputs in $::env(READING_CSV)"
