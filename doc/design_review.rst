@@ -318,12 +318,16 @@ records that show it.
        (flow/scripts/lane_outputs.tcl), and SRAM inputs on nets longer than
        600 um get a diode beside the pin. Sign-off's antenna check cannot
        see nets that cross the lane's abstract, so the strict deck stands in.
+       The electrical round puts a diode beside each lane output's buffer.
+       The antenna round (flow/scripts/eco_antenna.tcl) reads each SRAM
+       input's Metal2 ratio from the routed wires and the SRAM's LEF
+       figures and puts a diode beside every unprotected one at 180 or more.
      - scripts/antenna_strict.sh on r14-eco2: 2 gates above 220 (267 and
-       263) at the inputs of the acc_data[7] output buffers. The electrical
-       round puts a diode beside each lane output's buffer (234), after
-       which the deck flags four SRAM input gates at 202.5 to 209.8 on
-       Metal2 and no lane gate (runs/r14/r14.rst, electrical round); the
-       four stay open
+       263) at the inputs of the acc_data[7] output buffers; after the
+       electrical round four SRAM input gates at 202.5 to 209.8 on Metal2
+       (runs/r14/r14.rst). After the antenna round (6 diodes), 0 markers,
+       ANTENNA PASS, in the release 1.1 run (runs/antenna/antenna.rst); the
+       reading agrees with the deck within 2.5 on 24 SRAM gates
    * - C7
      - CI held only the lane's floorplan.
      - minor

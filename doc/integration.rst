@@ -230,7 +230,7 @@ variables:
 Variable             Default                                Selects
 ==================== ====================================== ================================
 HANDOFF_REVISIONS    rev_a rev_b                            the revisions to deliver
-HANDOFF_REVA_VARIANT TOP_SIGNED (FLOW_VARIANT-eco3)         revision A's final database
+HANDOFF_REVA_VARIANT TOP_SIGNED (FLOW_VARIANT-eco4)         revision A's final database
 HANDOFF_REVB_VARIANT TOP_SIGNED-revb                        revision B's final database
 HANDOFF_REVA_SPEF    build/signoff/rpe_top/parasitics       revision A's extraction
 HANDOFF_REVB_SPEF    build/signoff/rpe_top_revb/parasitics  revision B's extraction
@@ -246,17 +246,20 @@ gives, and its extraction from the sign-off run of revision B.
 Open items
 ----------
 
-Release 1.0 (commit cedfc5b, the clean ``make signoff`` run of the record
-"Release 1.0: make signoff from a clean checkout") signs off the lane, revision A and
+Release 1.1 (commit a1e3744, the clean ``make signoff`` run of the record
+"Release 1.1: make signoff from a clean checkout") signs off the lane, revision A and
 revision B: each passes its whole sign-off and the release bars, in both
-modes at every corner. Revision A's slow-corner setup slack is +0.048 ns and
-its fast-corner hold slack +0.025 ns; the result port meets its budget. What
+modes at every corner, and every own check passes, the strict antenna deck
+included. Revision A's slow-corner setup slack is +0.048 ns and its
+fast-corner hold slack +0.025 ns; the result port meets its budget. What
 stays open:
 
-* The strict antenna deck, which counts no diode that only a higher metal
-  joins, flags four SRAM input gates at ratios of 202.5 to 209.8 against 200,
-  on Metal2 inside u_pbuf1_bank1 (two), u_pbuf0_bank1 and u_cal_bank3. The
-  router's check and sign-off's antenna check pass.
+* Antenna margins: the antenna round reads SRAM inputs only, so
+  standard-cell gates on long top nets are judged by the strict deck alone
+  (the highest at 198.6 against 200 before the ECO rounds). The lane's
+  abstract carries no antenna figures; each lane input has a diode beside it
+  at the top. An integrator who reroutes top nets should run the strict deck
+  again.
 * The result port's registers sit in the spine, 1.1 mm from the east pins;
   the port meets its budget through buffers, without a register slice.
 * Two mutants at the top and three at the lane survive the testbench. Each

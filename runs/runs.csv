@@ -37,3 +37,6 @@ r14-eco3-top,2026-12-23,7521fb2 on the database of r14-eco2,rpe_top,electrical E
 r14-eco3-revb-top,2026-12-23,7521fb2 on the database of r14-eco3,rpe_top revision B,revision B ECO routed (sign-off groups frozen parasitics electrical slack),0.048,0.000,0.025,0,see sign-off,not read,not read,r14/r14.rst
 release-top,2026-12-23,7521fb2 clean checkout (make signoff; second invocation at cedfc5b),rpe_top,base-eco3 routed after three ECO rounds (sign-off),0.048,0.000,0.025,0,0,891554,54310,release/release.rst
 release-lane,2026-12-23,7521fb2 clean checkout (make signoff; second invocation at cedfc5b),rpe_lane,routed (sign-off),0.272,0.000,0.036,0,0,401461,29249,release/release.rst
+release-1.1-top,2026-12-23,1bb2c65 clean checkout (make signoff; second invocation at a1e3744),rpe_top,base-eco4 routed after four ECO rounds (sign-off),0.048,0.000,0.025,0,0,891587,54316,release/release.rst
+release-1.1-lane,2026-12-23,1bb2c65 clean checkout (make signoff; second invocation at a1e3744),rpe_lane,routed (sign-off),0.272,0.000,0.036,0,0,401461,29249,release/release.rst
+release-1.1-revb,2026-12-23,1bb2c65 clean checkout (make signoff; second invocation at a1e3744),rpe_top revision B,base-eco4-revb routed (sign-off),0.048,0.000,0.025,0,0,891643,54322,release/release.rst

@@ -223,6 +223,11 @@ deck's own report names them. A diode at every SRAM input without one
 would take 429 diodes at nets with more than 5 um2 of Metal2, the kind of
 displacement that stopped global routing before; the four stay listed.
 
+(Later finding, runs/antenna/antenna.rst: with each SRAM pin's own LEF
+figures and every gate on the net counted, the four are the only
+unprotected SRAM inputs above 200; the calibration-bank inputs with more
+Metal2 feed two SRAMs each. The antenna round protects them with 6 diodes.)
+
 Revision B on it (make revb-eco REVA_VARIANT=r14-eco3
 FLOW_VARIANT=r14-eco3-revb) added its 6 cells and moved none, and its own
 groups (frozen, parasitics, electrical, slack) passed with setup +0.048 ns

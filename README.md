@@ -11,16 +11,18 @@ is hardened once and placed twice inside the top (rpe_top).
 
 ![routed top level](runs/release/rpe_top_final.png)
 
-**Release 1.0** is the clean `make signoff` run recorded in
-runs/release/release.rst, at commit cedfc5b (layout stages built from a clean
-checkout at 7521fb2, whose flow inputs are the same). In it the lane, the top
+**Release 1.1** is the clean `make signoff` run recorded in
+runs/release/release.rst: layout from a clean checkout at 1bb2c65, every
+stage from the fourth ECO round on, and every sign-off run, at a1e3744 (the
+layout stages' inputs are the same at both commits). The commits after
+a1e3744 change records, documents and measurement scripts only; no stage
+that `make signoff` runs takes them as input. In that run the lane, the top
 and revision B each pass their whole sign-off and `signoff run --release`
-(SIGNOFF PASS at every level and revision, both modes, every corner). Every
-own check passes except the strict antenna deck, which still flags four SRAM
-input gates at ratios of 202.5 to 209.8 against 200 (signoff/pending; sign-off's
-own antenna check passes). The picture shows the top of that run (base-eco3):
-the lanes in the north band, the calibration and point buffer macro rows below
-them, and the spine between the two macro columns.
+(SIGNOFF PASS at every level and revision, both modes, every corner), and
+every own check passes, the strict antenna deck included; signoff/pending is
+empty. The picture shows the top of that run (base-eco4): the lanes in the
+north band, the calibration and point buffer macro rows below them, and the
+spine between the two macro columns.
 
 ## RTL freeze
 
@@ -47,31 +49,31 @@ of both levels without synthesis buffers, and the ten SRAMs, over the core) at
 
 ## Targets and results
 
-Figures come from the release run (runs/release/release.rst: `make signoff`
-at cedfc5b, sign-off runs of the lane, the top base-eco3 and revision B
-base-eco3-revb), unless the row names another run.
+Figures come from the release 1.1 run (runs/release/release.rst: `make
+signoff`, sign-off runs of the lane, the top base-eco4 and revision B
+base-eco4-revb, at a1e3744), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Clock, lane | 7.0 ns, every mode and corner | setup +0.272 ns, hold +0.036 ns (sign-off) | release, rpe_lane |
-| Clock, top | 7.0 ns, every mode and corner | setup +0.048 ns, hold +0.025 ns, result port met (sign-off) | release, base-eco3 |
-| Clock, revision B | as revision A | setup +0.048 ns, hold +0.025 ns (sign-off) | release, base-eco3-revb |
+| Clock, top | 7.0 ns, every mode and corner | setup +0.048 ns, hold +0.025 ns, result port met (sign-off) | release, base-eco4 |
+| Clock, revision B | as revision A | setup +0.048 ns, hold +0.025 ns (sign-off) | release, base-eco4-revb |
 | Electrical, top and revision B | Liberty's limits | no pin over slew, capacitance or fanout | release |
 | Revision B disturbance | at most 100 cells added or moved | 6 added (4 gates, 2 antenna diodes), 0 moved | release, `make revb-disturbance` |
 | Placed slack, lane | within about 5% of the period | setup WNS +0.467 ns at the slow corner | r3 placement, e3008f7 |
 | Placed slack, top | within about 5% of the period | setup WNS -0.700 ns at the slow corner with the measured wire values (+0.090 ns in p6 with the platform's) | r14, 1e0dae1 (the release's flow inputs are the same) |
 | Scan chains | eight at the top, no clock mixed | 8 chains shift through (SCAN PASS) | release |
-| Clock tree, top | fanout 8, leaves with two free sinks at the ECO site | insertion 2.87 ns slow; skew 0.55 ns; clock slew 91 ps (sign-off) | release, base-eco3 |
+| Clock tree, top | fanout 8, leaves with two free sinks at the ECO site | skew 0.55 ns; clock slew 91 ps (sign-off); insertion 2.78 ns slow, mean register arrival (clock report) | release, base-eco4 |
 | Profile interval | at most 2,048 cycles | 1,794 cycles | release bench |
 | Result latency | at most 2,100 cycles | 1,816 cycles | release bench |
 | Cells, lane | 23,000 in the size table, 27,000 allowed | 23,841 logic cells (30,393 with synthesis buffers), 29,249 placed | release, rpe_lane |
-| Cells, top without lanes | 36,000 in the size table, 42,000 allowed | 37,214 logic cells (47,028 with synthesis buffers), 54,310 placed | release, base-eco3 |
+| Cells, top without lanes | 36,000 in the size table, 42,000 allowed | 37,214 logic cells (47,028 with synthesis buffers), 54,316 placed | release, base-eco4 |
 | Utilization at RTL freeze | 52% | 51.9% | `make utilization` |
 | Static IR drop | 3% per rail (2% top, 1% lane) | lane 0.093%, top 0.272% (sign-off); summed per rail by scripts/ir_sum.py: IR SUM PASS | release |
 | Power | | lane 9.89 mW; top 58.96 mW with both lanes, on the workload at the typical corner | release |
 | Line and branch coverage | 90% | lane 100% and 98.0%, top 99.8% and 98.8% | release |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 93.3% and 95%, top 96.7% and 95% | release |
-| Strict antenna deck | ratio 200 | 4 SRAM input gates at 202.5 to 209.8 (open) | release |
+| Strict antenna deck | ratio 200 | 0 markers (ANTENNA PASS); the highest gate below the limit was a standard cell's at 198.6 before the ECO rounds | release, runs/antenna/antenna.rst |
 
 ## What is closed and what is open
 
@@ -87,13 +89,18 @@ Closed:
 * the self-checking testbench: twelve runs at each level and for revision B,
   all passing, with coverage and mutants of both revisions in CI
 * the lane, the top and revision B: SIGNOFF PASS in their whole runs and
-  under `signoff run --release`, from `make signoff` (release 1.0)
+  under `signoff run --release`, from `make signoff` (release 1.1)
 * the top's electrical misses, by the electrical ECO round
   (flow/scripts/eco_electrical.tcl, runs/r14/r14.rst), and the lane output
   gates that the strict antenna deck flagged, by diodes in the same round
+* the four SRAM input gates that the strict antenna deck flagged at 202.5 to
+  209.8, by the antenna ECO round (flow/scripts/eco_antenna.tcl): it reads
+  each SRAM input's Metal2 ratio from the routed wires and the SRAM's LEF
+  figures (within 2.5 of the deck on 24 SRAM gates) and put 6 diodes where
+  it was 180 or more (runs/antenna/antenna.rst)
 * own checks of the release run: flat timing across the lanes, scan flush,
-  the clock report, utilization, the summed IR drop and the four-state reset
-  simulation pass
+  the clock report, utilization, the summed IR drop, the four-state reset
+  simulation and the strict antenna deck pass
 * revision B: four gates by a script on revision A's routed database, 6
   cells added and none moved, frozen and equiv pass
 * CI: the top through floorplan and pin placement, held to the floorplan
@@ -106,16 +113,16 @@ Closed:
 
 Open, with the figure of each:
 
-* the strict antenna deck: four SRAM input gates at ratios of 202.5 to 209.8
-  against 200, on Metal2 inside u_pbuf1_bank1 (two), u_pbuf0_bank1 and
-  u_cal_bank3. Their ratio comes from the SRAMs' inner wiring, which the
-  abstract does not show; no rule on the top's own wires separates them
-  from the other SRAM inputs (runs/r14/r14.rst). signoff/pending lists them
 * the result port's registers stay in the spine: placing them beside the
   pins failed in four runs (runs/r8/r8.rst) and needs a register slice at
   the port, an RTL change; the port meets its budget by buffering
 * the mutant survivors (two at the top, three at the lane), each argued in
   runs/mutants.rst to change nothing at the ports
+* antenna margins that no check fails: the antenna round reads SRAM inputs
+  only, so standard-cell gates on long top nets are judged by the strict
+  deck alone (the highest at 198.6 on the database before the ECO rounds);
+  sign-off's antenna check cannot see nets that cross the lane's abstract,
+  so the strict deck stands in for it there
 
 ## Using the repository
 
@@ -135,7 +142,7 @@ levels. It ends with a line `N passed, N failed`. Items that are known to fail
 stand in signoff/pending, so `signoff` reports them as open rather than failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-top's two timing ECO rounds and its electrical round, builds revision B by
+top's two timing ECO rounds, its electrical round and its antenna round, builds revision B by
 its ECO, runs the whole sign-off of the lane, of the top and of revision B,
 then the project's own checks, and writes the hand-off. Independent parts
 run side by side in three phases; each flow session runs on 8 threads.
@@ -154,7 +161,8 @@ Other targets:
 | `make top-paths PATHS_STAGE=4_cts CORNER=slow` | worst paths of a stage at one corner |
 | `make lane-grt-record`, `make top-grt-record` | overflow by layer, pin access and a congestion map |
 | `make top-floorplan` | the top through floorplan and pin placement, as CI checks it |
-| `make top-eco-rounds` | two timing ECO rounds and an electrical round (flow/scripts/eco_electrical.tcl) on the routed top, each with sign-off's extraction of the round before |
+| `make top-eco-rounds` | two timing ECO rounds and an electrical round (flow/scripts/eco_electrical.tcl) on the routed top, each with sign-off's extraction of the round before, then the antenna round (flow/scripts/eco_antenna.tcl) |
+| `make antenna-calibrate CALIBRATE_VARIANT=V` | the antenna round's reading of a routed top against the strict deck with a reporting floor of 120 (a measurement) |
 | `make revb-rtl`, `make revb-synth` | revision B's RTL (rtl/ with eco/revb.patch applied, in build/revb/rtl) and its synthesis |
 | `make revb-eco REVA_VARIANT=A FLOW_VARIANT=B` | the revision B ECO on revision A's routed database, then its GDS |
 | `make revb-disturbance`, `make revb-eco-record` | cells added and moved by the ECO (at most 100), and its route and site records |
