@@ -6,7 +6,7 @@ PYTHON ?= python3
 .PHONY: all test ci cases cases-check model-test lint signoff-function signoff-early \
         signoff-early-lane signoff-early-top floorplan-check clean signoff signoff-lane \
         signoff-top own-checks xcheck scan-flush flat-timing ir-sum utilization outline antenna-strict antenna-calibrate \
-        clock-report
+        clock-report base-layers
 
 all: test
 
@@ -59,32 +59,35 @@ floorplan-check: lane-place top-floorplan
 
 # Whole sign-off of both levels from a clean checkout, then the project's
 # own checks. It takes hours and runs outside CI. Independent parts run side
-# by side in three phases (the lane's sign-off beside the top's layout; the
-# top's and revision B's sign-off beside the strict antenna deck), each flow
-# session on its own pinned thread count; a phase goes on past a failed
-# part (-k) and the target fails at the end if any part failed.
+# by side in three phases, each flow session on its own pinned thread count:
+# the lane's sign-off and the reset simulation beside the top's layout; the
+# top's and revision B's sign-off beside the strict antenna deck and the
+# checks that read only the layouts; then the checks that read sign-off's
+# reports, and the hand-off. A phase goes on past a failed part (-k) and the
+# target fails at the end if any part failed.
+LAYOUT_CHECKS = antenna-strict scan-flush utilization clock-report
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-lane top-eco-rounds || status=1; \
-	$(MAKE) --no-print-directory -k -j3 signoff-top signoff-top-revb antenna-strict || status=1; \
-	$(MAKE) --no-print-directory -k -j2 $(filter-out antenna-strict,$(OWN_CHECKS)) handoff || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-lane top-signed xcheck || status=1; \
+	$(MAKE) --no-print-directory -k -j6 signoff-top signoff-top-revb $(LAYOUT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k -j3 $(filter-out xcheck $(LAYOUT_CHECKS),$(OWN_CHECKS)) handoff || status=1; \
 	exit $$status
 
-signoff-lane: lane-final
+signoff-lane: lane-spares
 	signoff run signoff/rpe_lane.toml
 
-signoff-top: top-eco-rounds
+signoff-top: top-signed
 	signoff run signoff/rpe_top.toml -D variant=$(TOP_SIGNED)
 
 # Revision B: the ECO on revision A's signed database, its disturbance and
 # its own sign-off against the resynthesized patched RTL
 REVB_SIGNED = $(TOP_SIGNED)-revb
-signoff-top-revb: top-eco-rounds revb-synth
+signoff-top-revb: top-signed revb-synth
 	$(MAKE) --no-print-directory revb-eco REVA_VARIANT=$(TOP_SIGNED) FLOW_VARIANT=$(REVB_SIGNED) LANE_VIEWS=$(LANE_VIEWS)
 	$(MAKE) --no-print-directory revb-disturbance REVA_VARIANT=$(TOP_SIGNED) FLOW_VARIANT=$(REVB_SIGNED)
 	signoff run signoff/rpe_top_revb.toml -D variant=$(REVB_SIGNED) -D reva=$(TOP_SIGNED)
 
-OWN_CHECKS = xcheck scan-flush flat-timing ir-sum utilization clock-report antenna-strict
+OWN_CHECKS = xcheck scan-flush flat-timing ir-sum utilization clock-report antenna-strict base-layers
 own-checks: $(OWN_CHECKS)
 
 # Four-state simulation of the RTL after reset
@@ -92,9 +95,9 @@ xcheck:
 	bash scripts/xcheck.sh
 
 # Shift through every scan chain of both routed netlists
-scan-flush: lane-final top-eco-rounds
-	$(PYTHON) scripts/scan_flush.py rpe_lane $(LANE_RESULTS)/6_final.v
-	$(PYTHON) scripts/scan_flush.py rpe_top $(TOP_SIGNED_RESULTS)/6_final.v --lane $(LANE_RESULTS)/6_final.v
+scan-flush: lane-spares top-signed
+	$(PYTHON) scripts/scan_flush.py rpe_lane $(LANE_SIGNED_RESULTS)/6_final.v
+	$(PYTHON) scripts/scan_flush.py rpe_top $(TOP_SIGNED_RESULTS)/6_final.v --lane $(LANE_SIGNED_RESULTS)/6_final.v
 
 # Flat timing of both levels from sign-off's netlists and parasitics
 flat-timing: flow-views
@@ -105,7 +108,7 @@ ir-sum:
 	$(PYTHON) scripts/ir_sum.py
 
 # The kit's antenna deck on the top's GDS with no diode counted as protection
-antenna-strict: top-eco-rounds
+antenna-strict: top-signed
 	bash scripts/antenna_strict.sh $(TOP_SIGNED_RESULTS)/6_final.gds rpe_top
 
 # Calibration of the antenna round's reading against the strict deck with a
@@ -121,6 +124,14 @@ antenna-calibrate:
 	bash scripts/antenna_calibrate.sh build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(CALIBRATE_VARIANT)/6_final.gds \
 	  rpe_top $(CALIBRATE_DIR)/reading.csv $(CALIBRATE_DIR) | tee $(CALIBRATE_DIR)/compare.txt
 
+# Revision B against revision A on every base layer, by XOR of the GDS
+PYTHON_EXE ?= /opt/eda/bin/python
+REVB_SIGNED_RESULTS = build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(REVB_SIGNED)
+.PHONY: base-layers
+base-layers:
+	$(PYTHON_EXE) scripts/base_layers.py $(TOP_SIGNED_RESULTS)/6_final.gds $(REVB_SIGNED_RESULTS)/6_final.gds \
+	  --top rpe_top --threads 4
+
 # Starting utilization against the outline, and the outline it asks for
 utilization:
 	$(PYTHON) scripts/utilization.py
@@ -132,9 +143,9 @@ outline:
 CLOCK_STAGE ?= 6_final
 # The ECO site: the quality register after the capture and the clk status register
 ECO_SITE_CELLS = u_cal.quality5* u_status.*
-clock-report: lane-final top-eco-rounds
-	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_slow CORNERS=slow CLOCK_STAGE=$(CLOCK_STAGE)
-	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_fast CORNERS=fast CLOCK_STAGE=$(CLOCK_STAGE)
+clock-report: lane-spares top-signed
+	$(FLOW_LANE) FLOW_VARIANT=$(LANE_SIGNED) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_slow CORNERS=slow CLOCK_STAGE=$(CLOCK_STAGE)
+	$(FLOW_LANE) FLOW_VARIANT=$(LANE_SIGNED) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_fast CORNERS=fast CLOCK_STAGE=$(CLOCK_STAGE)
 	$(FLOW_TOP) FLOW_VARIANT=$(TOP_SIGNED) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_slow CORNERS=slow CLOCK_STAGE=$(CLOCK_STAGE) \
 	  CLOCK_NEAR_CELLS="$(ECO_SITE_CELLS)" CLOCK_NEAR_UM=100
 	$(FLOW_TOP) FLOW_VARIANT=$(TOP_SIGNED) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=clock_fast CORNERS=fast CLOCK_STAGE=$(CLOCK_STAGE) \

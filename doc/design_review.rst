@@ -349,3 +349,85 @@ records that show it.
        beside the driver (22, 20 of them at SRAM outputs).
      - sign-off electrical, slack and clocks pass on r14-eco3
        (runs/r14/r14.rst); whole runs in the clean `make signoff`
+
+Spare cells, decap and metal-only review
+----------------------------------------
+
+The plan for spare cells, decap and a metal-only revision B (the
+specification, Spare cells, Decap and Metal-only change, and the
+integration guide, Base layers and spares) was read against the
+requirements by a reviewer who had no part in it, before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Revision B's frozen table keeps netlist and logic. The ECO moves 19
+       spare pins and three flop D inputs and changes the next state of
+       quality5 and MARK, so both keeps fail on a correct revision B unless
+       every changed cell is excepted.
+     - serious
+     - The exceptions name the spares (spare_*), quality5 and the MARK flop
+       with the reason, and cells_added and cells_moved are bounded at 0.
+       equiv proves the logic against the patched RTL.
+     - frozen and equiv of rpe_top_revb
+   * - P2
+     - A 200 um grid whose rows fall at y = 600 and 800 (core-relative)
+       leaves the PB channel without a cluster: both rows lie within 18 um
+       of R3 or R4, and the middle of the west PB channel is then about
+       490 um from a spare.
+     - moderate
+     - The spare stage measures the distance from every standard-cell point
+       (on a 25 um grid) to the nearest cluster and stops when it exceeds
+       the pitch.
+     - the spare stage's log line "every standard-cell point lies within"
+   * - P3
+     - A diode of the site's own cluster cannot protect a flop D input or a
+       NOR2 input that lies more than about 200 um from it (a flop D of
+       0.226 um2 takes 45 um2 of gate-side metal at a ratio of 200), and one
+       cluster holds only two diodes for four NOR2 inputs.
+     - moderate
+     - The ECO takes the free spare diode nearest to the missing net's
+       gates, from any cluster, and routes again.
+     - check_antennas in the ECO, sign-off antenna of rpe_top_revb and the
+       strict deck
+   * - P4
+     - Each cluster holds one OR2, so the stated six-cell mapping cannot come
+       from one cluster. The fallback in the text (a NAND2 of inverted
+       terms) needs signals that the netlist does not have.
+     - minor
+     - The ECO takes the nearest free spare of each function from the four
+       site clusters, so the two OR2 come from two clusters. The text says
+       so.
+     - the ECO log's list of spares used; equiv of rpe_top_revb
+   * - P5
+     - A base-layer list taken from the layer table's order misses mask
+       layers listed after TopMetal2 (PWell, NLDD, PLDD, nBuLayCut) and
+       leaves Passiv, MIM and TEXT in neither list.
+     - minor
+     - scripts/base_layers.py compares every layer of the table except
+       Metal1 to TopMetal2 and their vias, markers included, and fails on a
+       layer that is in no list.
+     - tests/test_base_layers.py; base-layers own check with its self-test
+   * - P6
+     - The integration guide said both that the lane's LEF carries antenna
+       figures and, under open items, that it does not. The floorplan gives
+       u_lane0 as 800.24 um wide against an east column of 784.48 um, so
+       the mirrored u_lane1 narrows the spine in the lane band, which the
+       text does not state.
+     - minor
+     - Open items were rewritten from the release run. The spine's width in
+       the lane band is taken from the placed database.
+     - the integration guide; scripts/check_floorplan.tcl in CI
+   * - P7
+     - Decap in every free stretch leaves no free room near the ECO site, so
+       a later fix on a new base would first have to remove decap there.
+     - minor
+     - No decap is placed in a 60 um square around the ECO site.
+     - the spare stage's decap count; the site pictures of revision B

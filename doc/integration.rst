@@ -10,12 +10,13 @@ east side, and the ring, clocks, resets and test signals arriving from the
 north.
 
 The block ships in two revisions. Revision A is the database that sign-off
-judges, the last of the top's ECO rounds (two timing rounds and an
-electrical round). Revision B is a functional
-ECO of four gates made on revision A's final database, which
-keeps the outline, the pins and their order, the placement and the clock
-tree. Either revision therefore fits the same slot in your floorplan and the
-same wiring.
+judges: the top after its ECO rounds (two timing rounds, an electrical round
+and an antenna round), with spare cells and decap added to the closed
+database. Revision B is a functional ECO made on revision A's final
+database from its spare cells alone. It adds, moves and removes no cell, so
+the two revisions share every base layer and differ only in Metal1 and
+above. Either revision therefore fits the same slot in your floorplan and
+the same wiring, and one set of base masks serves both.
 
 Revisions
 ---------
@@ -184,8 +185,9 @@ File                              Content
 rpe_top.gds                       the layout, with the lanes and the kit's SRAMs merged in
 rpe_top.v                         the final netlist with its scan chains, without supply
                                   pins. It instantiates rpe_lane and the kit's SRAM.
-rpe_top.lef                       the abstract: outline, signal pins, supply pins, and every
-                                  layer obstructed over the block
+rpe_top.lef                       the abstract: outline, signal pins with their antenna
+                                  figures, supply pins, and every layer obstructed over the
+                                  block
 rpe_top_{slow,typ,fast}.lib       timing views, one corner per file
 rpe_top_{slow,typ,fast}.spef      sign-off's extraction, one corner per file. It stops at the
                                   lanes' pins.
@@ -222,6 +224,32 @@ timing views, and the lane's netlist completes the top's netlist for
 simulation and LVS. The lane's timing views were also written one corner
 per session and without port drivers.
 
+Base layers and spares
+----------------------
+
+The base layers are every layer of the kit's layer table except Metal1 to
+TopMetal2 and their vias (wells, active, poly, implants, thick oxide,
+contact, markers and the rest). Metal1 is not one, because the router's Via1 landings on the cells' Metal1 pins
+change when a spare is reconnected. Revision B differs from revision A only
+on Metal1 to TopMetal2 and their vias, and ``scripts/base_layers.py`` (run with a
+Python that has the KLayout module) compares the two GDS files on every
+base layer.
+
+Both levels hold clusters of spare gates with their inputs tied low (the
+specification, Spare cells). A later metal-only fix should use the spare
+list written by the spare stage (spares.csv in each level's results) and
+keep every other cell where it is.
+
+Antenna figures
+---------------
+
+Each signal pin of rpe_top.lef and of the lane's LEF carries the antenna
+figures of what the pin reaches inside the block, read from the routed
+database: ANTENNAGATEAREA on pins that reach gates, ANTENNADIFFAREA on
+outputs and on pins with a diode inside, each with the layer from which the
+block's own wiring joins them to the pin. Your router's antenna check can
+then judge the nets that reach the block's pins.
+
 The MANIFEST names the commit from ``git rev-parse HEAD`` and appends
 ``-dirty`` when tracked files differed from it. The sources are set by these
 variables:
@@ -230,7 +258,7 @@ variables:
 Variable             Default                                Selects
 ==================== ====================================== ================================
 HANDOFF_REVISIONS    rev_a rev_b                            the revisions to deliver
-HANDOFF_REVA_VARIANT TOP_SIGNED (FLOW_VARIANT-eco4)         revision A's final database
+HANDOFF_REVA_VARIANT TOP_SIGNED (FLOW_VARIANT-spares)       revision A's final database
 HANDOFF_REVB_VARIANT TOP_SIGNED-revb                        revision B's final database
 HANDOFF_REVA_SPEF    build/signoff/rpe_top/parasitics       revision A's extraction
 HANDOFF_REVB_SPEF    build/signoff/rpe_top_revb/parasitics  revision B's extraction

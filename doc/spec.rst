@@ -703,6 +703,95 @@ levels without synthesis buffers, and the SRAMs, over the core) at 1.25:1 and
 stays fixed: the die is 2,294.88 x 1,840.86 um (4.22 mm2) and the core
 2,269.92 x 1,818.18 um. The lane is 880.74 um high and sets the lane band.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare gates, so that revision B and later small fixes
+change metal and vias only. The spares are added to each level's closed
+database after its last ECO round. They go into free sites, no earlier cell
+moves, and only their tie nets are routed, so the level's closure holds.
+
+A cluster holds the cells below. It is enough to build revision B from one or
+two clusters (the four-input OR from two NOR2 and a NAND2, the two OR2 and
+the AND-OR) and covers the usual small fixes.
+
+================ ===== ===============================================
+Cell             Count Use
+================ ===== ===============================================
+sg13g2_inv_2     2     inversion, polarity fixes
+sg13g2_buf_2     1     a repeater or a hold delay
+sg13g2_nand2_1   2     gating, OR of inverted terms
+sg13g2_nor2_1    2     gating, AND of inverted terms
+sg13g2_and2_1    1     qualifying a strobe
+sg13g2_or2_1     1     forcing a bit
+sg13g2_a21o_1    1     set and hold of a sticky bit
+sg13g2_a21oi_1   1     the same, inverted
+sg13g2_mux2_1    1     selecting between two sources
+sg13g2_antennanp 2     antenna diodes for the nets of a change
+sg13g2_tielo     4     tie cells, at most eight inputs each
+================ ===== ===============================================
+
+Every spare input, the diodes' included, is tied low through the cluster's
+tie cells, and the outputs are left open. A change that uses a spare first
+cuts its inputs from the tie net. A diode on the tie net holds no charge
+either way. The clusters hold no flop, because a spare flop would need a
+clock leaf and a scan position, and revision B keeps the clock tree and the
+chains frozen. A fix that needs a new register needs a new base.
+
+Clusters are centred on a square grid over each level's standard-cell area
+(a pitch of 160 um in the lane and 200 um at the top), and a grid point
+within 18 um of a macro (its 8 um halo and 10 um) is left out. Around the
+ECO site, the mean place of the quality5 and clk status registers, four
+more clusters lie on a ring of 20 um. Two more sit 30 um inside the west
+edge at the stripe port and two inside the east edge at the result port.
+The lane gets its two beside its own pins. The legalizer puts each cell in
+the nearest free site with every earlier cell locked.
+
+====== ======== ============= =================== ========================
+Level  Clusters Logic spares  Share of the level  Tie cells and diodes
+====== ======== ============= =================== ========================
+lane   27       324           1.1% of 29,250      108 and 54
+top    SPARES_TOP_CLUSTERS     SPARES_TOP_LOGIC    SPARES_TOP_SHARE    SPARES_TOP_EXTRA
+====== ======== ============= =================== ========================
+
+About 1% of a level's cells is a usual start for a block that is expected to
+need small fixes only. The share is counted against the level's placed
+cells, buffers and clock tree included.
+
+Decap
+~~~~~
+
+After the spares, each free stretch of a row gets sg13g2_decap_8 and
+sg13g2_decap_4 cells, one site (0.48 um) clear of every cell at both ends.
+The clearance keeps the decaps' Metal1 away from the Via1 landings of the
+routed neighbours. The router then runs over the whole level again, which
+clears any spacing that is still too close, and the rest of the row is
+filled with sg13g2_fill_2 and sg13g2_fill_1. A square of 60 um around the
+ECO site gets no decap, so that a later fix on a new base finds free sites
+there.
+
+The capacitance of the decap cells was simulated from the kit's cell netlist
+(scripts/decap_cap.sh, small-signal at 1 MHz between VDD and VSS):
+
+============== ======== ========= ========== ========== ====================
+Cell           Width    Slow      Typical    Fast       Gate leakage, typical
+============== ======== ========= ========== ========== ====================
+sg13g2_decap_4 1.92 um  17.07 fF  17.92 fF   18.62 fF   334 pA
+sg13g2_decap_8 3.36 um  33.77 fF  35.46 fF   36.87 fF   678 pA
+============== ======== ========= ========== ========== ====================
+
+Each decap lies between VDD and VSS, so its capacitance counts once for the
+pair of rails. The decap sits in the rows wherever a cell does not, spread
+over the standard-cell area, so it is densest in the channels with the most
+free room.
+
+=========== ======== ======== ======================= ========================
+Level       decap_8  decap_4  Capacitance, typical    Gate leakage, typical
+=========== ======== ======== ======================= ========================
+lane (each) 7,016    3,240    307 pF                  5.8 uA
+top         DECAP_TOP_8 DECAP_TOP_4 DECAP_TOP_PF DECAP_TOP_UA
+=========== ======== ======== ======================= ========================
+
 Power grid
 ----------
 
@@ -747,6 +836,38 @@ point buffer and before any word of its profile is sent.
 MARK stays set until a status read-back with clear. A point that sets MARK in
 the cycle of the clear leaves it set after the clear, so the next read shows
 it.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Revision B shares revision A's base masks. Its ECO connects spare cells of
+the ECO site's clusters and adds, moves and removes no cell, fill and decap
+included.
+
+============================= ====================================== ===========
+Function                      Spares                                  Inputs from
+============================= ====================================== ===========
+node mark (OR of four)        two sg13g2_nor2_1, one sg13g2_nand2_1   cap_word0 to cap_word3 bit 63
+quality5 bit 0 and bit 1      two sg13g2_or2_1, from two clusters     quality5 D nets, node mark
+MARK set                      one sg13g2_a21o_1                       node mark, stage_valid[3],
+                                                                      MARK D net
+============================= ====================================== ===========
+
+The ECO takes the free spare of each function nearest to the site from
+the four site clusters, cuts its inputs from the tie net, and routes the
+changed nets incrementally. The antenna rule on a new net is met by routing
+it again or by connecting the free spare diode nearest to the net's gates,
+from any cluster, never by a new diode.
+
+The base layers are every layer of the kit's layer table except Metal1 to
+TopMetal2 and the vias between them: wells, active, poly, implants, thick
+oxide, contact, the recognition and marker layers, and the rest. A layer
+that is in neither list fails the comparison. Metal1 is not a base layer. The cells' pins are drawn on Metal1, and the
+router's Via1 landings on them are Metal1 too, so reconnecting a spare's
+input changes Metal1 beside the pin. Revision B may differ from revision A
+on Metal1 to TopMetal2 and on Via1 to TopVia2. scripts/base_layers.py
+compares the two GDS files on every base layer by XOR and fails on any
+difference.
 
 Edges, table writes and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -806,9 +927,11 @@ ECO site
 ~~~~~~~~
 
 Revision B is made as an ECO on the frozen revision A database, in the stage
-after the calibration bank reads. The plan allowed about 40 gates and 2 flops;
-the ECO adds four gates (a four-input OR of the captured bit 63 flops, one OR
-into each quality5 bit and an AND-OR into the MARK flop's input) and no flop. The table
+after the calibration bank reads. The plan allowed about 40 gates and 2 flops.
+The logic is a four-input OR of the captured bit 63 flops, one OR into each
+quality5 bit and an AND-OR into the MARK flop's input, and no flop. It is
+built from six spare cells of the ECO site's clusters (see Metal-only change
+below). The table
 gives the calibration pipeline (rpe_cal) for a column that enters it in cycle 0.
 The registers of stage n hold the column in cycle n.
 

@@ -9,7 +9,11 @@ FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIA
 FLOW_LANE = $(FLOW_ORFS) DESIGN_CONFIG=flow/rpe_lane/config.mk LANE_RTL="$(LANE_RTL)"
 # The top's global route puts antenna diodes at the lanes' pins first, and
 # its GDS takes in the lane's
-LANE_VIEWS ?= build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/$(FLOW_VARIANT)
+# The lane's signed database is the routed one with spares and decap, in a
+# variant of its own; CI's placed abstract comes from the flow's variant
+LANE_SIGNED = $(FLOW_VARIANT)-spares
+LANE_VIEWS_VARIANT = $(if $(filter 3_place,$(LANE_ABSTRACT_STAGE)),$(FLOW_VARIANT),$(LANE_SIGNED))
+LANE_VIEWS ?= build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/$(LANE_VIEWS_VARIANT)
 FLOW_TOP = $(FLOW_ORFS) DESIGN_CONFIG=flow/rpe_top/config.mk TOP_RTL="$(TOP_RTL)" LANE_VIEWS=$(LANE_VIEWS) \
            PRE_GLOBAL_ROUTE_TCL=flow/scripts/global_route_top.tcl \
            ADDITIONAL_GDS="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(LANE_VIEWS)/6_final.gds"
@@ -17,6 +21,7 @@ FLOW_STAMPS = build/flow/stamps/$(FLOW_VARIANT)
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 LANE_RESULTS = build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/$(FLOW_VARIANT)
 LANE_REPORTS = build/flow/rpe_lane/reports/ihp-sg13g2/rpe_lane/$(FLOW_VARIANT)
+LANE_SIGNED_RESULTS = build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/$(LANE_SIGNED)
 TOP_RESULTS = build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(FLOW_VARIANT)
 TOP_REPORTS = build/flow/rpe_top/reports/ihp-sg13g2/rpe_top/$(FLOW_VARIANT)
 
@@ -120,6 +125,48 @@ $(eval $(call flow_stage,top,grt,cts,do-grt,$(GRT_INPUTS) flow/scripts/global_ro
 $(eval $(call flow_stage,top,route,grt,$(ROUTE_TARGETS),$(FINAL_INPUTS)))
 $(eval $(call flow_stage,top,final,route,do-finish do-gds,$(FINAL_INPUTS)))
 
+# Spare cells and decap
+# Each level gets them on its closed database, after its last ECO round: the
+# stage moves no earlier cell and routes only the spares' tie nets
+# (spares.tcl). SPARES_SOURCE names the variant that it starts from.
+SPARES_INPUTS = flow/scripts/spares.tcl flow/scripts/global_route.tcl
+SPARES_SOURCE ?= $(FLOW_VARIANT)
+
+# Cluster grid pitch, the ECO site's cells and the ports that get clusters
+# beside them, by level
+LANE_SPARES = SPARE_PITCH=160 SPARE_PORTS="*"
+TOP_SPARES = SPARE_PITCH=200 SPARE_SITE_CELLS="$(ECO_SITE_CELLS)" SPARE_SITE_CLUSTERS=4 SPARE_SITE_ROOM=60 \
+             SPARE_PORTS="stripe_* res_*"
+.PHONY: lane-spares lane-spares-stage top-spares-stage
+$(FLOW_STAMPS)/lane-spares.sum: FORCE
+	$(call flow_digest,$(SPARES_INPUTS) flow/rpe_lane/config.mk,$(LANE_SPARES))
+
+$(FLOW_STAMPS)/lane-spares.done: $(FLOW_STAMPS)/lane-spares.sum $(FLOW_STAMPS)/lane-final.done
+	$(MAKE) --no-print-directory lane-spares-stage SPARES_SOURCE=$(FLOW_VARIANT) FLOW_VARIANT=$(LANE_SIGNED)
+	touch $@
+
+lane-spares: $(FLOW_STAMPS)/lane-spares.done
+
+# Run the stage on a routed level: make lane-spares-stage SPARES_SOURCE=V FLOW_VARIANT=NEW
+spares_stage = \
+	mkdir -p $(2) && \
+	cp $(1)/6_final.odb $(2)/6_eco_in.odb && \
+	cp $(1)/6_final.sdc $(2)/6_eco_in.sdc && \
+	cp $(1)/1_2_yosys.v $(1)/1_2_yosys.sdc $(1)/1_synth.sdc $(2)/ && \
+	rm -f $(2)/6_1_fill.odb $(2)/6_1_fill.sdc $(2)/6_final.*
+
+lane-spares-stage:
+	$(call spares_stage,build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/$(SPARES_SOURCE),$(LANE_RESULTS))
+	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/spares.tcl RUN_LOG_NAME_STEM=6_spares $(LANE_SPARES)
+	cp $(LANE_RESULTS)/6_1_fill.sdc $(LANE_RESULTS)/6_final.sdc
+	$(FLOW_LANE) do-6_report do-gds
+
+top-spares-stage:
+	$(call spares_stage,build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(SPARES_SOURCE),$(TOP_RESULTS))
+	$(FLOW_TOP) run RUN_SCRIPT=flow/scripts/spares.tcl RUN_LOG_NAME_STEM=6_spares $(TOP_SPARES)
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
+	$(FLOW_TOP) do-6_report do-gds
+
 # Lane abstract
 # Each corner's timing view is written in a session of its own, because
 # with several corners loaded every view gets the slow clock-to-output.
@@ -127,19 +174,20 @@ $(eval $(call flow_stage,top,final,route,do-finish do-gds,$(FINAL_INPUTS)))
 # LANE_ABSTRACT_STAGE names the lane database that the views come from:
 # the routed lane for hand-off, the placed one where CI stops there.
 LANE_ABSTRACT_STAGE ?= 6_final
-LANE_ABSTRACT_AFTER = $(if $(filter 3_place,$(LANE_ABSTRACT_STAGE)),lane-place,lane-final)
-LANE_ABSTRACT_INPUTS = flow/scripts/abstract.tcl constraints/rpe_lane.func.sdc
+LANE_ABSTRACT_AFTER = $(if $(filter 3_place,$(LANE_ABSTRACT_STAGE)),lane-place,lane-spares)
+FLOW_LANE_VIEWS = $(FLOW_LANE) FLOW_VARIANT=$(LANE_VIEWS_VARIANT)
+LANE_ABSTRACT_INPUTS = flow/scripts/abstract.tcl flow/scripts/lef_antenna.tcl constraints/rpe_lane.func.sdc
 
 $(FLOW_STAMPS)/lane-abstract.sum: FORCE
 	$(call flow_digest,$(LANE_ABSTRACT_INPUTS),$(LANE_ABSTRACT_STAGE))
 
 $(FLOW_STAMPS)/lane-abstract.done: $(FLOW_STAMPS)/lane-abstract.sum $(FLOW_STAMPS)/$(LANE_ABSTRACT_AFTER).done
-	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	  CORNERS=slow ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(LANE_RESULTS)
-	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	  CORNERS=fast ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(LANE_RESULTS)
-	$(FLOW_LANE) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ \
-	  CORNERS=typ ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(LANE_RESULTS)
+	$(FLOW_LANE_VIEWS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	  CORNERS=slow ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(abspath $(LANE_VIEWS))
+	$(FLOW_LANE_VIEWS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	  CORNERS=fast ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(abspath $(LANE_VIEWS))
+	$(FLOW_LANE_VIEWS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ \
+	  CORNERS=typ ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(abspath $(LANE_VIEWS))
 	touch $@
 
 lane-abstract: $(FLOW_STAMPS)/lane-abstract.done
@@ -234,8 +282,8 @@ top-paths:
 # A fourth round puts diodes at the SRAM inputs whose antenna ratio, read
 # from the routed wires, is near the limit with no diffusion in reach
 # (eco_antenna.tcl); it needs no extraction.
-# Sign-off judges the last round's database.
-TOP_SIGNED = $(FLOW_VARIANT)-eco4
+# Sign-off judges the database of the spare-cell stage after the last round.
+TOP_SIGNED = $(FLOW_VARIANT)-spares
 TOP_SIGNED_RESULTS = build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(TOP_SIGNED)
 .PHONY: top-eco-rounds
 top-eco-rounds: $(FLOW_STAMPS)/top-eco4.done
@@ -265,6 +313,18 @@ $(FLOW_STAMPS)/top-eco4.sum: FORCE
 $(FLOW_STAMPS)/top-eco4.done: $(FLOW_STAMPS)/top-eco4.sum $(FLOW_STAMPS)/top-eco3.done
 	$(MAKE) --no-print-directory top-eco ECO_SOURCE=$(FLOW_VARIANT)-eco3 FLOW_VARIANT=$(FLOW_VARIANT)-eco4 \
 	  ECO_SCRIPT=flow/scripts/eco_antenna.tcl ECO_SPEF=0 LANE_VIEWS=$(LANE_VIEWS)
+	touch $@
+
+# Spares and decap on the last round's database
+.PHONY: top-signed
+top-signed: $(FLOW_STAMPS)/top-spares.done
+
+$(FLOW_STAMPS)/top-spares.sum: FORCE
+	$(call flow_digest,$(SPARES_INPUTS),$(TOP_SPARES))
+
+$(FLOW_STAMPS)/top-spares.done: $(FLOW_STAMPS)/top-spares.sum $(FLOW_STAMPS)/top-eco4.done
+	$(MAKE) --no-print-directory top-spares-stage SPARES_SOURCE=$(FLOW_VARIANT)-eco4 FLOW_VARIANT=$(TOP_SIGNED) \
+	  LANE_VIEWS=$(LANE_VIEWS)
 	touch $@
 
 # Timing ECO on a routed top: make top-eco ECO_SOURCE=VARIANT FLOW_VARIANT=NEW
@@ -426,7 +486,7 @@ $(HANDOFF_VIEW_SDC): constraints/rpe_top.func.sdc
 	sed '/^set_driving_cell /d' $< > $@
 
 define handoff_views
-$(HANDOFF_DIR)/$(1)/rpe_top.lef: $(handoff_results)/6_final.odb $(call handoff_sources,$(1)) flow/scripts/handoff_views.tcl
+$(HANDOFF_DIR)/$(1)/rpe_top.lef: $(handoff_results)/6_final.odb $(call handoff_sources,$(1)) flow/scripts/handoff_views.tcl flow/scripts/lef_antenna.tcl
 	$$(call handoff_session,$(1)) RUN_LOG_NAME_STEM=lef HANDOFF_VIEW=lef
 
 $(HANDOFF_DIR)/$(1)/rpe_top_%.lib: $(handoff_results)/6_final.odb $(HANDOFF_DIR)/$(1)/rpe_top_%.spef \

@@ -29,6 +29,10 @@ step() {
 step model-test make model-test
 step cases-check make cases-check
 
+# Base-layer comparison on small layouts, and the decap cells' capacitance
+step base-layers-test python3 -m pytest -q tests/test_base_layers.py
+step decap-cap bash scripts/decap_cap.sh -o build/ci/decap
+
 # Four-state simulation of the RTL after reset
 step xcheck make xcheck
 

@@ -50,7 +50,7 @@ if [ -n "$develop_odb" ]; then
     exit 1
   fi
   rm -f "$out/rpe_top_estimated.spef" "$out/rpe_top_placed.v"
-  lane_view=build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane_slow.lib
+  lane_view=build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/rpe_lane_slow.lib
   cat > "$out/develop_export.tcl" <<EOF
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty build/flow/views/${sram}_slow_1p08V_125C.lib

@@ -57,7 +57,7 @@ set_thread_count 4
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
 set libraries [list [need $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib "cell library"]]
 set sram_libraries [glob -nocomplain build/flow/views/*_[dict get $sram_corners $corner].lib]
-set lane_libraries [glob -nocomplain build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/*_$corner.lib]
+set lane_libraries [glob -nocomplain build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/*_$corner.lib]
 foreach library [concat $libraries $sram_libraries $lane_libraries] {
   puts "Reading $library"
   read_liberty $library

@@ -3,8 +3,8 @@ design = "designs/rpe_lane.json"
 
 [files]
 synth = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/1_2_yosys.v"
-odb = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/6_final.odb"
-gds = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/6_final.gds"
+odb = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/6_final.odb"
+gds = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -13,9 +13,9 @@ gds = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$variant/6_final.gds"
 # The lane is hardened once and placed twice
 [[macro]]
 name = "rpe_lane"
-lef = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane.lef"
-gds = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/6_final.gds"
-lib = { slow = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane_slow.lib", typical = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane_typ.lib", fast = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane_fast.lib" }
+lef = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/rpe_lane.lef"
+gds = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/6_final.gds"
+lib = { slow = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/rpe_lane_slow.lib", typical = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/rpe_lane_typ.lib", fast = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/rpe_lane_fast.lib" }
 
 [[mode]]
 name = "func"

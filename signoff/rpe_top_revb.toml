@@ -14,19 +14,18 @@ synth = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$synth_variant/1_2_yosys.
 odb = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$variant/6_final.odb"
 gds = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$variant/6_final.gds"
 
-# The ECO adds the mark logic to revision A's routed database and leaves
-# every other cell, connection, the clock tree and the pins as they were
+# The ECO builds the mark logic from spare cells of the ECO site's clusters
+# and leaves every cell, fill and decap included, where it was
 [frozen]
 start = "build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$reva/6_final.odb"
-keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "placement", "netlist", "logic"]
-except = ["eco_revb_*", "u_cal.quality5*", "u_status.u_mark.u_flop"]
-reason = "revision B adds the OR of the four captured bit 63 flops and the gates that force quality5 to reject and set MARK (eco_revb_*), which take over the D inputs of quality5 and of the MARK flop"
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "placement", "base_layers", "netlist", "logic"]
+except = ["spare_*", "u_cal.quality5*", "u_status.u_mark.u_flop"]
+reason = "revision B connects spare cells of the ECO site's clusters (spare_site*), and spare diodes of any cluster where a new net needs one (spare_*), as the OR of the four captured bit 63 flops and the gates that force quality5 to reject and set MARK, which take over the D inputs of quality5 and of the MARK flop"
 
-# ECO budget: at most 100 cells added plus moved, with no cell moved.
-# scripts/eco_disturbance.py holds the sum.
+# Metal only: no cell added or moved
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -35,9 +34,9 @@ max = 0
 # The lane is hardened once and placed twice
 [[macro]]
 name = "rpe_lane"
-lef = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane.lef"
-gds = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/6_final.gds"
-lib = { slow = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane_slow.lib", typical = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane_typ.lib", fast = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base/rpe_lane_fast.lib" }
+lef = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/rpe_lane.lef"
+gds = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/6_final.gds"
+lib = { slow = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/rpe_lane_slow.lib", typical = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/rpe_lane_typ.lib", fast = "build/flow/rpe_lane/results/ihp-sg13g2/rpe_lane/base-spares/rpe_lane_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -29,5 +29,7 @@ set corner $::env(CORNERS)
 write_timing_model -library_name rpe_lane_$corner $::env(ABSTRACT_DIR)/rpe_lane_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/rpe_lane.lef
+  source flow/scripts/lef_antenna.tcl
+  lef_antenna_annotate $::env(ABSTRACT_DIR)/rpe_lane.lef
 }
 puts "Wrote the $corner view of rpe_lane"

@@ -1,20 +1,16 @@
-# Antenna diodes at the hardened blocks' pins
+# Antenna diodes at long SRAM inputs
 
-# The block's abstract carries no antenna figures, so a top net that ends on
-# a block's input can break the antenna rule in the GDS while the router's
-# own check passes. Put a diode beside each block input, outside the block.
-# The lanes' outputs drive a buffer beside the pin (lane_outputs.tcl).
-#
 # The SRAMs' LEF gives their pins' antenna figures, but the strict deck still
 # found SRAM input gates at ratios of 200 to 268 on nets of 590 to 880 um
 # (run r6), whose repair diodes joined above them. Only the SRAM inputs on
 # nets longer than SRAM_DIODE_HPWL get a diode beside the pin: with one at every SRAM
 # input and beside the lanes' driven gates (3,437 in all), legalization
 # displaced the placement so far that global routing did not converge.
+# The lanes' pins carry their antenna figures in the lane's LEF, so the
+# router's repair judges the nets that reach them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_width [$diode getWidth]
 set gap [expr {$dbu * 2}]
 
 proc add_diode {net x y} {
@@ -51,41 +47,32 @@ proc net_hpwl {net} {
 
 set sram_diodes 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
     continue
   }
-  set is_sram [expr {[$master getName] eq $::env(SRAM_MASTER)}]
   set outline [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
       continue
     }
-    if {$is_sram && [net_hpwl $net] <= $sram_hpwl} {
+    if {[net_hpwl $net] <= $sram_hpwl} {
       continue
     }
 
     # Beside the pin, just outside the edge that carries it
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    if {$is_sram} {
-      if {[$pin yMax] >= [$outline yMax] - $gap} {
-        set y [expr {[$outline yMax] + $gap}]
-      } else {
-        set y [expr {[$outline yMin] - $gap - [$diode getHeight]}]
-      }
-      incr sram_diodes
-    } elseif {[$pin xMax] >= [$outline xMax] - $gap} {
-      set x [expr {[$outline xMax] + $gap}]
+    if {[$pin yMax] >= [$outline yMax] - $gap} {
+      set y [expr {[$outline yMax] + $gap}]
     } else {
-      set x [expr {[$outline xMin] - $gap - $diode_width}]
+      set y [expr {[$outline yMin] - $gap - [$diode getHeight]}]
     }
+    incr sram_diodes
     add_diode $net $x $y
   }
 }
 global_connect
 detailed_placement
 check_placement -verbose
-puts "Placed $::block_diode_count antenna diodes at the blocks' pins, $sram_diodes of them at SRAM inputs"
+puts "Placed $sram_diodes antenna diodes at SRAM inputs"

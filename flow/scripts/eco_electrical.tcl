@@ -265,12 +265,14 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count
   incr hold_count
 }
 
-# Diodes at the lanes' output buffers. Inside the lane, an output's pin
-# reaches its driver only through Metal3 and above, which the lane's
-# abstract does not show, so the router's antenna check passes nets whose
-# gates the strict deck flags: it found the input gates of the acc_data[7]
-# buffers of both lanes at ratios of 263 and 267 in r14-eco2. A diode beside
-# each lane output's buffer, on the pin's net, protects the buffer's gate.
+# Diodes at the lanes' output buffers. Inside the lane, some outputs reach
+# their drivers only through Metal4 and above. The lane's LEF gives each
+# output's diffusion area with the layer from which it counts, but the
+# installed antenna checker takes the largest entry on every layer, so it
+# passes nets whose gates the strict deck flags: it found the input gates
+# of the acc_data[7] buffers of both lanes at ratios of 263 and 267 in
+# r14-eco2. A diode beside each lane output's buffer, on the pin's net,
+# protects the buffer's gate.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set lane_diodes 0
 foreach inst [$block getInsts] {

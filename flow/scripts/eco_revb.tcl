@@ -7,16 +7,14 @@ set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Note every cell's place, orientation and master, fill aside
+# Note every cell's place, orientation and master, fill too
 proc cell_state {inst} {
   return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    dict set before [$inst getName] [cell_state $inst]
-  }
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # Find the site's registers by name, with the escapes and the flop suffix
@@ -62,37 +60,6 @@ foreach flop [concat $captures [list $stage_valid] $quality5 [list $mark_flop]] 
     {*}[lmap v [$flop getLocation] {ord::dbu_to_microns $v}]]
 }
 
-# Start an incremental route with the flow's layers and reserves, fill taken out
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source flow/scripts/global_route.tcl
-remove_fillers
-global_route -start_incremental
-
-# Add a cell at a place, joined to nets by pin
-proc add_cell {master name location connections} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 952 "ECO: cannot add $name ($master)"
-  }
-  foreach {pin net} $connections {
-    [$inst findITerm $pin] connect $net
-  }
-  $inst setOrient R0
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# Move a register's D input onto a new net, returning the old net and the new
-proc split_input {flop name} {
-  set input [$flop findITerm D]
-  set old [pin_net $flop D]
-  set new [odb::dbNet_create $::block $name]
-  $input disconnect
-  $input connect $new
-  return [list $old $new]
-}
-
 # Return the mean place of cells
 proc mean_location {insts} {
   set x 0
@@ -105,47 +72,113 @@ proc mean_location {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-# OR the captured bit 63 of the four banks, at the site
-set node_mark [odb::dbNet_create $block eco_revb_node_mark]
-set inputs {}
-foreach flop $captures pin {A B C D} {
-  lappend inputs $pin [pin_net $flop Q]
+# Return the free spares of some clusters by master, nearest to a place first
+# A spare is free while every input sits on its cluster's tie net.
+proc free_spares {master site pattern} {
+  lassign $site site_x site_y
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![string match $pattern [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_low_* [$net getName]])} {
+        set free 0
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set free 0
+      }
+    }
+    if {$free} {
+      lassign [$inst getLocation] x y
+      lappend found [list [expr {abs($x - $site_x) + abs($y - $site_y)}] $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
-add_cell sg13g2_or4_1 eco_revb_node_mark_or [mean_location [concat $quality5 [list $mark_flop]]] \
-  [concat $inputs [list X $node_mark]]
+
+# Take the free spare of a master nearest to a place, by default of the
+# ECO site's clusters nearest to the site
+proc take_spare {master {place ""} {pattern spare_site*}} {
+  if {$place eq ""} {
+    set place $::site
+  }
+  set spares [free_spares $master $place $pattern]
+  if {[llength $spares] == 0} {
+    utl::error FLW 956 "ECO: no free $master spare in $pattern"
+  }
+  set inst [lindex $spares 0]
+  lassign [$inst getLocation] x y
+  puts [format "ECO: uses %-36s %-16s at (%.2f, %.2f) um, %.1f um from the site" [$inst getName] $master \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [ord::dbu_to_microns [expr {abs($x - [lindex $::site 0]) + abs($y - [lindex $::site 1])}]]]
+  return $inst
+}
+
+# Move a spare's pins from its tie net onto the given nets
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+    dict set ::touched [$net getName] $net
+  }
+}
+proc wire_spare {inst connections} {
+  foreach {pin net} $connections {
+    set iterm [$inst findITerm $pin]
+    touch [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+  }
+}
+
+# Move a register's D input onto a new net, returning the old net and the new
+proc split_input {flop name} {
+  set input [$flop findITerm D]
+  set old [pin_net $flop D]
+  set new [odb::dbNet_create $::block $name]
+  $input disconnect
+  $input connect $new
+  touch $old
+  touch $new
+  return [list $old $new]
+}
+
+set site [mean_location [concat $quality5 [list $mark_flop]]]
+puts [format "ECO: site at (%.2f, %.2f) um" {*}[lmap v $site {ord::dbu_to_microns $v}]]
+
+# Start an incremental route with the flow's layers and reserves. Fill and
+# decap stay where they are, since they are part of the base layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/scripts/global_route.tcl
+global_route -start_incremental
+
+# OR the captured bit 63 of the four banks: two NOR2 and a NAND2
+set mark_low0 [odb::dbNet_create $block eco_revb_mark_low0]
+set mark_low1 [odb::dbNet_create $block eco_revb_mark_low1]
+set node_mark [odb::dbNet_create $block eco_revb_node_mark]
+wire_spare [take_spare sg13g2_nor2_1] [list A [pin_net [lindex $captures 0] Q] B [pin_net [lindex $captures 1] Q] Y $mark_low0]
+wire_spare [take_spare sg13g2_nor2_1] [list A [pin_net [lindex $captures 2] Q] B [pin_net [lindex $captures 3] Q] Y $mark_low1]
+wire_spare [take_spare sg13g2_nand2_1] [list A $mark_low0 B $mark_low1 Y $node_mark]
 
 # Force both quality bits, so the point becomes reject (3)
 foreach flop $quality5 bit {0 1} {
   lassign [split_input $flop eco_revb_quality5_d$bit] old new
-  add_cell sg13g2_or2_1 eco_revb_quality5_or$bit [$flop getLocation] \
-    [list A $old B $node_mark X $new]
+  wire_spare [take_spare sg13g2_or2_1] [list A $old B $node_mark X $new]
 }
 
 # Set MARK from the same OR, qualified by the stage's valid bit
 lassign [split_input $mark_flop eco_revb_mark_d] old new
-add_cell sg13g2_a21o_1 eco_revb_mark_set [$mark_flop getLocation] \
-  [list A1 $node_mark A2 [pin_net $stage_valid Q] B1 $old X $new]
-
-# Legalize with every unchanged cell locked, so that only the new cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+wire_spare [take_spare sg13g2_a21o_1] [list A1 $node_mark A2 [pin_net $stage_valid Q] B1 $old X $new]
 
 # Time the new paths on placement estimates, and stop on a miss
 proc report_eco_paths {parasitics} {
   puts "ECO: new paths on $parasitics"
-  set pins [get_pins eco_revb_*/X]
+  set pins [get_pins -of_objects [get_nets {eco_revb_node_mark eco_revb_quality5_d* eco_revb_mark_d}] -filter "direction == output"]
   report_checks -path_delay max -through $pins -format full_clock_expanded -digits 3
   report_checks -path_delay min -through $pins -format full_clock_expanded -digits 3
   foreach pin $pins {
@@ -161,51 +194,62 @@ proc report_eco_paths {parasitics} {
 estimate_parasitics -placement
 report_eco_paths "placement estimates"
 
-# Take the wires off the nets of the new cells, so that the incremental
-# routes reach the new pins. Clock nets keep their wires.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# Take the wires off every touched net, so that the incremental routes
+# reach the new pins and leave the tie nets' old branches
+proc reroute {} {
+  set rerouted 0
+  dict for {name net} $::touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
-}
-set rerouted 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "ECO: [dict size $touched] nets touched, $rerouted wires taken off"
-global_route -end_incremental -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt -verbose 1
-
-# Repair antennas that the new routes break, as the flow's detailed route does
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
+  puts "ECO: [dict size $::touched] nets touched, $rerouted wires taken off"
+  global_route -end_incremental -verbose
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt -verbose 1
+}
+reroute
+
+# Close antenna misses on the touched nets with the spare diode nearest to
+# the net's gates, from any cluster, since revision B adds no cell
+proc antenna_nets {} {
+  set misses {}
+  dict for {name net} $::touched {
+    if {[check_antennas -net $name] > 0} {
+      lappend misses $net
+    }
+  }
+  return $misses
+}
+
+set antenna_rounds 0
+set misses [antenna_nets]
+while {[llength $misses] > 0 && $antenna_rounds < 2} {
+  foreach net $misses {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    puts "ECO: antenna miss on [$net getName]"
+    wire_spare [take_spare sg13g2_antennanp [mean_location $loads] spare_*] [list A $net]
+  }
+  reroute
+  set misses [antenna_nets]
   incr antenna_rounds
+}
+if {[llength $misses] > 0} {
+  utl::error FLW 957 "ECO: antenna misses left on [lmap net $misses {$net getName}]"
 }
 
 if {![design_is_routed]} {
   utl::error FLW 955 "ECO: nets left unrouted"
 }
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement -verbose
 
-# Count what the ECO changed, fill aside
+# Count what the ECO changed, fill and decap included
 set added 0
 set moved 0
 set removed 0
@@ -213,9 +257,6 @@ set after [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set after $name 1
-  if {[[$inst getMaster] isFiller]} {
-    continue
-  }
   if {![dict exists $before $name]} {
     puts [format "ECO: added %s (%s) at (%.2f, %.2f) um" $name [[$inst getMaster] getName] \
       {*}[lmap v [$inst getLocation] {ord::dbu_to_microns $v}]]
@@ -231,9 +272,9 @@ dict for {name state} $before {
     incr removed
   }
 }
-puts "ECO: $added cells added, $moved moved, $removed removed, [expr {$added + $moved}] of 100 added plus moved"
-if {$added + $moved > 100} {
-  utl::error FLW 954 "ECO: [expr {$added + $moved}] cells added plus moved, over 100"
+puts "ECO: $added cells added, $moved moved, $removed removed"
+if {$added + $moved + $removed > 0} {
+  utl::error FLW 954 "ECO: the base changed ($added added, $moved moved, $removed removed)"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -34,6 +34,8 @@ if {$view ne "lef"} {
 switch $view {
   lef {
     write_abstract_lef -bloat_occupied_layers $output.tmp
+    source flow/scripts/lef_antenna.tcl
+    lef_antenna_annotate $output.tmp
   }
   lib {
     set_propagated_clock [all_clocks]
