@@ -666,8 +666,11 @@ west macro column  x 292.48 to 1,077.44, macros 8 um (the halo) west of the
                    spine; u_lane0 from x 285.2 to the spine
 spine              x 1,085.44 to 1,485.44 (400 um): clock trunk, north-south
                    buses, final interpolation, clk status register, sequencer
-                   and solver, ring node at the north edge
-east macro column  x 1,485.44 to 2,269.92, macros flush with the east edge
+                   and solver, ring node at the north edge; 384.32 um wide
+                   (x 1,085.44 to 1,469.76) in the lane band, because the
+                   lane is 800.16 um wide
+east macro column  x 1,485.44 to 2,269.92, macros flush with the east edge;
+                   g_lane1.u_lane1 from x 1,469.76 to the east edge
 ================== ===============================================================
 
 Rows follow from the outline by rule: the lane band lies along the north edge
@@ -751,8 +754,13 @@ the nearest free site with every earlier cell locked.
 Level  Clusters Logic spares  Share of the level  Tie cells and diodes
 ====== ======== ============= =================== ========================
 lane   27       324           1.1% of 29,250      108 and 54
-top    SPARES_TOP_CLUSTERS     SPARES_TOP_LOGIC    SPARES_TOP_SHARE    SPARES_TOP_EXTRA
+top    50       600           1.1% of 54,250      200 and 100
 ====== ======== ============= =================== ========================
+
+Where a macro or the core's edge leaves a standard-cell point more than one
+pitch from every cluster, the stage adds a cluster at the farthest such
+point and repeats. The top gets three this way, beside u_cal_bank3 at the
+east edge and in the spine between the lanes.
 
 About 1% of a level's cells is a usual start for a block that is expected to
 need small fixes only. The share is counted against the level's placed
@@ -789,8 +797,13 @@ free room.
 Level       decap_8  decap_4  Capacitance, typical    Gate leakage, typical
 =========== ======== ======== ======================= ========================
 lane (each) 7,016    3,240    307 pF                  5.8 uA
-top         DECAP_TOP_8 DECAP_TOP_4 DECAP_TOP_PF DECAP_TOP_UA
+top         59,503   6,605    2,228 pF                42.5 uA
 =========== ======== ======== ======================= ========================
+
+With both lanes the block holds 2,842 pF at the typical corner (2,707 pF
+slow, 2,955 pF fast) between VDD and VSS, and its decap leaks 54 uA. The
+top's decap is spread over every channel and is densest in the west strip
+beside u_lane0, whose rows hold no logic.
 
 Power grid
 ----------

@@ -135,7 +135,8 @@ SPARES_SOURCE ?= $(FLOW_VARIANT)
 # Cluster grid pitch, the ECO site's cells and the ports that get clusters
 # beside them, by level
 LANE_SPARES = SPARE_PITCH=160 SPARE_PORTS="*"
-TOP_SPARES = SPARE_PITCH=200 SPARE_SITE_CELLS="$(ECO_SITE_CELLS)" SPARE_SITE_CLUSTERS=4 SPARE_SITE_ROOM=60 \
+# The site clusters centre on the registers that revision B drives
+TOP_SPARES = SPARE_PITCH=200 SPARE_SITE_CELLS="u_cal.quality5* u_status.u_mark*" SPARE_SITE_CLUSTERS=4 SPARE_SITE_ROOM=60 \
              SPARE_PORTS="stripe_* res_*"
 .PHONY: lane-spares lane-spares-stage top-spares-stage
 $(FLOW_STAMPS)/lane-spares.sum: FORCE

@@ -297,8 +297,13 @@ foreach inst [$block getInsts] {
     if {$protected || $gate eq ""} {
       continue
     }
+    # The stub is dont_touch for repair (global_route_top.tcl), which odb
+    # also enforces on connect
     set diode [odb::dbInst_create $block $diode_master eco_lane_diode_$lane_diodes]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
     set location [[$gate getInst] getLocation]
     $diode setLocation [lindex $location 0] [lindex $location 1]
     $diode setPlacementStatus PLACED

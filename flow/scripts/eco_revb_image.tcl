@@ -3,15 +3,18 @@
 read_db $::env(ECO_IMAGE_ODB)
 set block [ord::get_db_block]
 
-# Frame the new cells 15 um around, unless a window is given. The window is
-# written beside the picture, so that the picture of revision A can take it.
+# Frame the cells on the ECO's nets 15 um around, unless a window is given.
+# The window is written beside the picture, so that the picture of revision
+# A can take it.
 if {[info exists ::env(ECO_IMAGE_WINDOW)] && $::env(ECO_IMAGE_WINDOW) ne ""} {
   lassign $::env(ECO_IMAGE_WINDOW) x0 y0 x1 y1
 } else {
   set cells {}
-  foreach inst [$block getInsts] {
-    if {[string match eco_revb_* [$inst getName]]} {
-      lappend cells $inst
+  foreach net [$block getNets] {
+    if {[string match eco_revb_* [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        lappend cells [$iterm getInst]
+      }
     }
   }
   if {[llength $cells] == 0} {

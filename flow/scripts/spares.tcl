@@ -150,26 +150,41 @@ foreach pattern [expr {[info exists ::env(SPARE_PORTS)] ? $::env(SPARE_PORTS) : 
 }
 puts "Spares: [llength $centres] clusters, $grid_clusters of them on the grid of $::env(SPARE_PITCH) um"
 
-# Check the reach: every standard-cell point within one pitch of a cluster
-set reach 0.0
-set step [expr {25 * $dbu}]
-for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
-  for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
-    if {[in_keepout $x $y]} {
-      continue
+# Return the standard-cell point farthest from every cluster, on a 25 um grid
+proc farthest_point {centres} {
+  set step [expr {25 * $::dbu}]
+  set reach -1
+  set where {}
+  for {set y [$::core yMin]} {$y <= [$::core yMax]} {incr y $step} {
+    for {set x [$::core xMin]} {$x <= [$::core xMax]} {incr x $step} {
+      if {[in_keepout $x $y]} {
+        continue
+      }
+      set nearest inf
+      foreach centre $centres {
+        lassign $centre kind cx cy
+        set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+      }
+      if {$nearest > $reach} {
+        set reach $nearest
+        set where [list $x $y]
+      }
     }
-    set nearest inf
-    foreach centre $centres {
-      lassign $centre kind cx cy
-      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
-    }
-    set reach [expr {max($reach, $nearest)}]
   }
+  return [list $reach {*}$where]
+}
+
+# Add a cluster at the farthest point until every point lies within one
+# pitch of a cluster, since macros and edges leave holes in the grid
+lassign [farthest_point $centres] reach x y
+while {$reach > $pitch} {
+  puts [format "Spares: (%.1f, %.1f) um lies %.1f um from a cluster, a cluster added there" \
+    [microns $x] [microns $y] [microns $reach]]
+  lappend centres [list hole $x $y]
+  lassign [farthest_point $centres] reach x y
 }
 puts [format "Spares: every standard-cell point lies within %.1f um of a cluster centre" [microns $reach]]
-if {$reach > $pitch} {
-  utl::error FLW 964 "Spares: a standard-cell point lies [microns $reach] um from the nearest cluster"
-}
+puts "Spares: [llength $centres] clusters in all"
 
 # Start an incremental route with the flow's layers and reserves, fill taken out
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -251,6 +266,7 @@ proc fill_gaps {master_names clearance prefix {keepouts {}}} {
   set block $::block
   set masters [lmap name $master_names {$::db findMaster $name}]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set row_ys [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
 
   # Collect the taken stretches of each row height
@@ -287,6 +303,7 @@ proc fill_gaps {master_names clearance prefix {keepouts {}}} {
     foreach interval [concat $taken [list [list [$row_box xMax] [$row_box xMax]]]] {
       lassign $interval x0 x1
       set start [expr {$free_from == [$row_box xMin] ? $free_from : $free_from + $clearance}]
+      set start [expr {[$row_box xMin] + ($start - [$row_box xMin] + $site_width - 1) / $site_width * $site_width}]
       set end [expr {min($x0, [$row_box xMax]) - ($x0 >= [$row_box xMax] ? 0 : $clearance)}]
       foreach master $masters {
         set width [$master getWidth]

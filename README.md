@@ -157,16 +157,30 @@ Other targets:
 | `make lane-final`, `make top-final` | a level through routing and GDS, every stage saved |
 | `make lane-abstract` | the lane's LEF and one Liberty view per corner, each in a session of its own |
 | `make signoff-lane`, `make signoff-top` | the whole sign-off run of one level |
-| `make own-checks` | four-state reset simulation, scan flush, flat timing, summed IR drop, utilization, clock report, strict antenna deck |
+| `make own-checks` | four-state reset simulation, scan flush, flat timing, summed IR drop, utilization, clock report, strict antenna deck, base-layer comparison |
 | `make top-paths PATHS_STAGE=4_cts CORNER=slow` | worst paths of a stage at one corner |
 | `make lane-grt-record`, `make top-grt-record` | overflow by layer, pin access and a congestion map |
 | `make top-floorplan` | the top through floorplan and pin placement, as CI checks it |
 | `make top-eco-rounds` | two timing ECO rounds and an electrical round (flow/scripts/eco_electrical.tcl) on the routed top, each with sign-off's extraction of the round before, then the antenna round (flow/scripts/eco_antenna.tcl) |
+| `make lane-spares`, `make top-signed` | a level's spare cells and decap on its closed database (flow/scripts/spares.tcl), the database that sign-off judges |
+| `make base-layers` | revision B against revision A on every base layer, by XOR of the GDS (scripts/base_layers.py; `--self-test` shows it fail on a moved cell) |
 | `make antenna-calibrate CALIBRATE_VARIANT=V` | the antenna round's reading of a routed top against the strict deck with a reporting floor of 120 (a measurement) |
 | `make revb-rtl`, `make revb-synth` | revision B's RTL (rtl/ with eco/revb.patch applied, in build/revb/rtl) and its synthesis |
 | `make revb-eco REVA_VARIANT=A FLOW_VARIANT=B` | the revision B ECO on revision A's routed database, then its GDS |
 | `make revb-disturbance`, `make revb-eco-record` | cells added and moved by the ECO (at most 100), and its route and site records |
 | `make handoff` | GDS, netlist, SPEF per corner, SDC per mode, LEF and Liberty per corner of both revisions, in build/handoff |
+
+### Building release 1.1
+
+Release 1.1 stays buildable from its commit. In a new clone, with `build/`
+linked to an empty folder:
+
+    git checkout 13e1813
+    make signoff
+
+13e1813 holds the release 1.1 records; its flow inputs are those of a1e3744,
+the commit that the release run's sign-off came from. It has no spare cells
+and no decap, and its revision B adds six cells to the base layers.
 
 Keep `build/` as a link to a folder under /var/cache, so that a run starts
 from an empty folder and large results stay off the work tree. A stage runs
