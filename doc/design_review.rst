@@ -349,6 +349,18 @@ records that show it.
        beside the driver (22, 20 of them at SRAM outputs).
      - sign-off electrical, slack and clocks pass on r14-eco3
        (runs/r14/r14.rst); whole runs in the clean `make signoff`
+   * - C9
+     - With antenna figures in the lane's LEF and no diode at every lane
+       input, the strict deck flags four gates over the cumulative limit
+       of 200 on run s1, three of them lane input gates near the pin edge
+       (Metal3 ratio up to 222.0). The installed checker takes a block
+       pin's largest gate entry on every layer and reads no partial metal.
+     - moderate
+     - Open. The top needs its own reading of the nets that cross the
+       lane's edge (the lane's partial metal from its LEF plus the top's
+       wires), as the antenna round does for SRAM inputs, or diodes at the
+       lane inputs whose nets read near the limit.
+     - scripts/antenna_strict.sh (signoff/pending); runs/spares/spares.rst
 
 Spare cells, decap and metal-only review
 ----------------------------------------

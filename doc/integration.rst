@@ -275,19 +275,27 @@ Open items
 ----------
 
 Release 1.1 (commit a1e3744, the clean ``make signoff`` run of the record
-"Release 1.1: make signoff from a clean checkout") signs off the lane, revision A and
-revision B: each passes its whole sign-off and the release bars, in both
-modes at every corner, and every own check passes, the strict antenna deck
-included. Revision A's slow-corner setup slack is +0.048 ns and its
-fast-corner hold slack +0.025 ns; the result port meets its budget. What
-stays open:
+"Release 1.1: make signoff from a clean checkout") signs off the lane,
+revision A and revision B: each passes its whole sign-off and the release
+bars, in both modes at every corner, and every own check passes, the strict
+antenna deck included. Revision A's slow-corner setup slack is +0.048 ns and
+its fast-corner hold slack +0.025 ns. Release 1.1 has no spare cells and no
+decap, its revision B adds six cells to the base layers, and its LEFs carry
+no antenna figures.
 
-* Antenna margins: the antenna round reads SRAM inputs only, so
-  standard-cell gates on long top nets are judged by the strict deck alone
-  (the highest at 198.6 against 200 before the ECO rounds). The lane's
-  abstract carries no antenna figures; each lane input has a diode beside it
-  at the top. An integrator who reroutes top nets should run the strict deck
-  again.
+The flow described here, with spares, decap, antenna figures in both LEFs
+(rpe_top.lef and rpe_lane/rpe_lane.lef) and a metal-only revision B, was run
+once in development (the record "Spare cells, decap and a metal-only
+revision B"). What stays open:
+
+* The strict antenna deck finds four gates over the cumulative limit of 200
+  on that run, three of them lane input gates just inside the lanes' pin
+  edges. The installed antenna checker ignores the partial metal and the
+  layers of a block pin's figures, so the top's repair under-protects the
+  nets that cross the lane's edge. If your checker reads both, it can judge
+  these nets from the delivered LEFs.
+* The clean ``make signoff`` of release 1.2 has not run, and no hand-off
+  with antenna figures has been built from a signed-off database.
 * The result port's registers sit in the spine, 1.1 mm from the east pins;
   the port meets its budget through buffers, without a register slice.
 * Two mutants at the top and three at the lane survive the testbench. Each

@@ -40,3 +40,6 @@ release-lane,2026-12-23,7521fb2 clean checkout (make signoff; second invocation 
 release-1.1-top,2026-12-23,1bb2c65 clean checkout (make signoff; second invocation at a1e3744),rpe_top,base-eco4 routed after four ECO rounds (sign-off),0.048,0.000,0.025,0,0,891587,54316,release/release.rst
 release-1.1-lane,2026-12-23,1bb2c65 clean checkout (make signoff; second invocation at a1e3744),rpe_lane,routed (sign-off),0.272,0.000,0.036,0,0,401461,29249,release/release.rst
 release-1.1-revb,2026-12-23,1bb2c65 clean checkout (make signoff; second invocation at a1e3744),rpe_top revision B,base-eco4-revb routed (sign-off),0.048,0.000,0.025,0,0,891643,54322,release/release.rst
+s1-lane,2026-12-24,development tree (flow as committed at b631c43),rpe_lane,base-spares routed with spares and decap (sign-off),0.276,0.000,0.037,0,0,405527,29735,spares/spares.rst
+s1-top-grt,2026-12-24,development tree (flow as committed at b631c43),rpe_top,base global route (measured wire values),-0.690,-11.566,-0.633,0,not routed,,,spares/spares.rst
+s1-top,2026-12-24,development tree (flow as committed at 7ee44e8),rpe_top,base-spares routed after four ECO rounds with spares and decap (sign-off),0.177,0.000,0.021,0,0,898264,55140,spares/spares.rst

@@ -103,8 +103,12 @@ proc mean_place {boxes} {
 }
 
 # Add the site clusters around the ECO site, in a ring of 20 um
+# Only registers count: the tie cells of their reset pins carry their names
+# and can sit hundreds of um away.
 if {[info exists ::env(SPARE_SITE_CELLS)] && $::env(SPARE_SITE_CELLS) ne ""} {
-  set site [cells_matching $::env(SPARE_SITE_CELLS)]
+  set site [lmap inst [cells_matching $::env(SPARE_SITE_CELLS)] {
+    expr {[[$inst getMaster] isSequential] ? $inst : [continue]}
+  }]
   if {[llength $site] == 0} {
     utl::error FLW 960 "Spares: no cell matches $::env(SPARE_SITE_CELLS)"
   }

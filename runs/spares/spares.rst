@@ -9,6 +9,33 @@ made in a development tree at b631c43 and the commits after it, not from a
 clean checkout, so its figures are development figures. The clean
 `make signoff` of release 1.2 is a later run.
 
+How the run was made
+--------------------
+
+The tree's build/ held the lane and the top built from a clean build/ in
+this run. The stages ran through their make targets up to the top's fourth
+ECO round (base-eco4). Because spares.tcl changed after the lane's spare
+stage had run (the reach check's added clusters, the site-grid start, and
+the site registers), the top's spare stage, revision B and the checks ran
+as direct commands, so that make would not build the lane and the top again
+for a script change that leaves the lane as it is (the lane has no hole in
+its grid, and all its stretches started on the site grid):
+
+::
+
+  make top-spares-stage SPARES_SOURCE=base-eco4 FLOW_VARIANT=base-spares
+  signoff run signoff/rpe_top.toml -D variant=base-spares
+  make revb-eco REVA_VARIANT=base-spares FLOW_VARIANT=base-spares-revb
+  make revb-disturbance REVA_VARIANT=base-spares FLOW_VARIANT=base-spares-revb
+  make base-layers
+  signoff run signoff/rpe_top_revb.toml -D variant=base-spares-revb -D reva=base-spares
+  bash scripts/antenna_strict.sh .../base-spares/6_final.gds rpe_top
+  python3 scripts/scan_flush.py ...  (lane and top)
+
+A second spare stage on the same base-eco4 (base-spares2) then ran with the
+site clusters centred on the registers that revision B drives, followed by
+its revision B and base-layer comparison.
+
 What changed
 ------------
 
@@ -133,12 +160,12 @@ spare_site39_a21o_1_0      MARK set         (1203.36, 332.64)      175.0
 =========================  ===============  =====================  ==================
 
 The distances (Manhattan, from the mean place of the two quality5 flops
-and the MARK flop) are long because the site clusters of this run were
-centred on the mean of quality5 and every u_status cell, (1168.7, 336.0) um,
-which the status register's other bits pull about 210 um from the three
-registers that the ECO drives. The flow now centres them on quality5 and
-u_status.u_mark alone; that change came after this run and is not yet
-built. The new paths still have setup slack of 4.44 to 4.65 ns and hold
+and the MARK flop) are long because the site clusters of base-spares were
+centred on the mean of ten cells, (1168.7, 336.0) um: the status register's
+other bits and the tie cells of the quality5 flops' reset pins, which carry
+the flops' names and sit up to 700 um away. The spare stage now takes only
+the registers that revision B drives (quality5 and u_status.u_mark), which
+base-spares2 shows below. The new paths still have setup slack of 4.44 to 4.65 ns and hold
 slack of 0.37 to 0.42 ns on the extracted routes.
 
 The ECO changed 18 nets: 0 cells added, 0 moved, 0 removed

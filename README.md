@@ -24,6 +24,24 @@ empty. The picture shows the top of that run (base-eco4): the lanes in the
 north band, the calibration and point buffer macro rows below them, and the
 spine between the two macro columns.
 
+**Release 1.2 is not built yet.** It adds spare cells and decap at both
+levels, antenna figures in the lane's and the hand-off LEFs, and a
+revision B made by metal and vias alone (the specification, Spare cells,
+Decap and Metal-only change). The development run s1 (runs/spares/spares.rst,
+from 7ee44e8's flow with the steps listed there) built both levels with
+them:
+
+* the lane with 27 spare clusters and 10,256 decap: SIGNOFF PASS in its whole
+  run and under `--release`, setup +0.276 ns, hold +0.037 ns
+* the top with 50 clusters (900 cells, none of the earlier cells moved) and
+  66,108 decap, SIGNOFF PASS in its whole run (setup +0.177 ns, hold +0.021 ns, 58.78 mW, DRC in 44 minutes and LVS clean)
+* revision B from six spare cells: 0 cells added, moved or removed, every
+  base layer equal to revision A's (BASE LAYERS PASS), S1_REVB_RESULT
+* open: the strict antenna deck finds 4 gates over 200 where the lanes'
+  inputs no longer carry a diode each (signoff/pending); the site clusters
+  of s1 lay about 180 um from the registers that revision B drives, which
+  the flow now corrects; the clean `make signoff` of release 1.2 has not run
+
 ## RTL freeze
 
 The RTL is frozen at commit e5d5c21. From there on, every RTL change needs a
@@ -74,6 +92,11 @@ base-eco4-revb, at a1e3744), unless the row names another run.
 | Line and branch coverage | 90% | lane 100% and 98.0%, top 99.8% and 98.8% | release |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 93.3% and 95%, top 96.7% and 95% | release |
 | Strict antenna deck | ratio 200 | 0 markers (ANTENNA PASS); the highest gate below the limit was a standard cell's at 198.6 before the ECO rounds | release, runs/antenna/antenna.rst |
+| Spare cells | about 1% of a level's cells, enough for revision B | lane 324 logic spares in 27 clusters (1.1%), top 600 in 50 (1.1%); no earlier cell moved | s1, runs/spares/spares.rst |
+| Decap | in the fill where space allows, DRC and LVS clean | lane 10,256 cells (307 pF typical), top 66,108 (2,228 pF); lane DRC and LVS pass, top DRC and LVS pass | s1 |
+| Revision B by metal only | 0 cells added or moved, base layers unchanged | 0 added, 0 moved, 0 removed; BASE LAYERS PASS (Metal1 differs at 42 Via1 landings) | s1, base-spares-revb |
+| Antenna figures in the LEFs | gate and diffusion areas by layer | lane LEF: 164 pins with gate area, 122 with diffusion area, partial metal by layer | s1 |
+| Strict antenna deck with lane figures | ratio 200 | 4 gates over 200 (222.0 highest), open | s1 |
 
 ## What is closed and what is open
 
