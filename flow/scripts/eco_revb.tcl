@@ -212,7 +212,9 @@ proc reroute {} {
 reroute
 
 # Close antenna misses on the touched nets with the spare diode nearest to
-# the net's gates, from any cluster, since revision B adds no cell
+# the spare gates that the net reaches (its new wires end there), from any
+# cluster, since revision B adds no cell. Each round opens a new
+# incremental route, because a second end without a start crashes.
 proc antenna_nets {} {
   set misses {}
   dict for {name net} $::touched {
@@ -226,11 +228,19 @@ proc antenna_nets {} {
 set antenna_rounds 0
 set misses [antenna_nets]
 while {[llength $misses] > 0 && $antenna_rounds < 2} {
+  global_route -start_incremental
   foreach net $misses {
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && [string match spare_* [[$iterm getInst] getName]]} {
         lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 0} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
       }
     }
     puts "ECO: antenna miss on [$net getName]"

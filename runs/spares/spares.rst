@@ -177,6 +177,46 @@ of 1,120,621 resources on its own nets) and every pin had access
 (rpe_top_revb_site_before.png, rpe_top_revb_site_after.png) show the same
 cells in the same places.
 
+Revision B's whole sign-off (rpe_top_revb, variant base-spares-revb against
+base-spares): SIGNOFF PASS, 32 checks. frozen passes with placement and
+base_layers kept (0 cells added, removed, resized or moved, 38 nets
+rerouted), equiv passes against the synthesis of the patched RTL, setup
++0.179 ns, hold +0.021 ns, DRC and LVS clean
+(runs/spares/rpe_top_revb_summary.txt).
+
+Revision B on base-spares2
+--------------------------
+
+The second spare stage (site clusters on the mean of the quality5 flops and
+the MARK flop, (1283.6, 231.2) um) gave the same counts within a few decap
+(900 spare cells, 66,121 decap, no earlier cell moved). Revision B then took
+its six gates 7.2 to 47.5 um from the site:
+
+=========================  ===============  =====================  ==================
+Spare used                 Function         Place (um)             From the site (um)
+=========================  ===============  =====================  ==================
+spare_site41_nor2_1_0      NOR of banks 0,1 (1247.04, 230.58)      29.3
+spare_site41_nor2_1_1      NOR of banks 2,3 (1255.68, 219.24)      29.4
+spare_site40_nand2_1_0     node mark        (1288.32, 234.36)      18.3
+spare_site41_or2_1_0       quality5 bit 0   (1256.16, 234.36)      23.9
+spare_site40_or2_1_0       quality5 bit 1   (1283.52, 268.38)      47.5
+spare_site42_a21o_1_0      MARK set         (1279.68, 226.80)      7.2
+=========================  ===============  =====================  ==================
+
+With the gates this close, the router's check found four of the new nets
+over the antenna limit (cap_word2[63], cap_word3[63] and the two old
+quality5 D nets, now at OR2 inputs), so the ECO connected four spare diodes
+of clusters 40 and 41, 15 to 25 um from the site, and routed again. The
+first try of this round crashed (signal 11 in
+grt::GlobalRouter::endIncremental) because the second route ended an
+incremental route that had not been started again; each antenna round now
+starts its own. The second try ended with 0 cells added, moved
+or removed (scripts/eco_disturbance.py PASS), setup slack of 4.50 to 4.80 ns
+and hold slack of 0.36 to 0.45 ns on the new paths with extracted routes,
+and every base layer equal to base-spares2's (BASE LAYERS PASS; Metal1
+differs in 50 polygons). base-spares2 and its revision B have had no
+sign-off run.
+
 Base layers
 -----------
 
@@ -209,3 +249,32 @@ every layer and ignores ANTENNAPARTIALMETALAREA, so the lane's own metal on
 the pin's net is not counted at the top, and the top's repair passed them.
 The fourth is a standard cell of the top at 187.9 on Metal3 whose
 cumulative ratio passes 200 from Metal4. The miss stands in signoff/pending.
+
+Other checks
+------------
+
+On s1's sign-off results (runs/spares/own_checks.txt): flat timing across
+the lanes passes (func slow setup +0.156 ns, against +0.177 ns with the
+lane's timing views, and hold +0.021 ns at the fast corner), the summed static drop is 0.298% on VDD and 0.212% on VSS (IR SUM
+PASS), and the scan flush passes at both levels. The top's and revision
+B's `--release` runs give SIGNOFF PASS
+(runs/spares/rpe_top_release_summary.txt,
+rpe_top_revb_release_summary.txt).
+
+Hand-off
+--------
+
+`make handoff` on base-spares and base-spares-revb wrote both revisions
+(MANIFEST at 2eb1bbe with uncommitted record edits, so marked -dirty). The
+LEFs carry the antenna figures: rpe_top.lef has 75 pins with gate area and
+122 with diffusion area (largest partial metal 298.8 um2, res_data[20] on
+Metal5), and rpe_lane/rpe_lane.lef 164 and 122.
+
+Not run
+-------
+
+* the clean `make signoff` of release 1.2, and on these databases the
+  clock report and the utilization check
+* the strict antenna deck on revision B's GDS (the own check reads revision
+  A's)
+* sign-off of base-spares2 and its revision B

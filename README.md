@@ -19,8 +19,8 @@ a1e3744 change records, documents and measurement scripts only; no stage
 that `make signoff` runs takes them as input. In that run the lane, the top
 and revision B each pass their whole sign-off and `signoff run --release`
 (SIGNOFF PASS at every level and revision, both modes, every corner), and
-every own check passes, the strict antenna deck included; signoff/pending is
-empty. The picture shows the top of that run (base-eco4): the lanes in the
+every own check passes, the strict antenna deck included; signoff/pending
+was empty at that commit. The picture shows the top of that run (base-eco4): the lanes in the
 north band, the calibration and point buffer macro rows below them, and the
 spine between the two macro columns.
 
@@ -28,19 +28,28 @@ spine between the two macro columns.
 levels, antenna figures in the lane's and the hand-off LEFs, and a
 revision B made by metal and vias alone (the specification, Spare cells,
 Decap and Metal-only change). The development run s1 (runs/spares/spares.rst,
-from 7ee44e8's flow with the steps listed there) built both levels with
-them:
+the flow of 7ee44e8 run stage by stage as listed there) built both levels
+with them:
 
 * the lane with 27 spare clusters and 10,256 decap: SIGNOFF PASS in its whole
   run and under `--release`, setup +0.276 ns, hold +0.037 ns
 * the top with 50 clusters (900 cells, none of the earlier cells moved) and
-  66,108 decap, SIGNOFF PASS in its whole run (setup +0.177 ns, hold +0.021 ns, 58.78 mW, DRC in 44 minutes and LVS clean)
+  66,108 decap, SIGNOFF PASS in its whole run and under `--release` (setup
+  +0.177 ns, hold +0.021 ns, 58.78 mW, DRC in 44 minutes and LVS clean)
 * revision B from six spare cells: 0 cells added, moved or removed, every
-  base layer equal to revision A's (BASE LAYERS PASS), S1_REVB_RESULT
+  base layer equal to revision A's (BASE LAYERS PASS), and SIGNOFF PASS in
+  its whole run and under `--release` (32 checks: frozen with base_layers
+  kept, equiv against the patched RTL, cells_added and cells_moved 0, setup
+  +0.179 ns, hold +0.021 ns)
+* own checks on s1: flat timing across the lanes (FLAT PASS), summed static
+  drop 0.298% VDD and 0.212% VSS (IR SUM PASS), scan flush of both levels
+  (SCAN PASS); the strict antenna deck fails (below)
 * open: the strict antenna deck finds 4 gates over 200 where the lanes'
   inputs no longer carry a diode each (signoff/pending); the site clusters
-  of s1 lay about 180 um from the registers that revision B drives, which
-  the flow now corrects; the clean `make signoff` of release 1.2 has not run
+  of s1 lay about 180 um from the registers that revision B drives; the
+  corrected stage (base-spares2) puts them 7 to 48 um away, but that
+  database has had no sign-off; the clean `make signoff` of release 1.2 has
+  not run
 
 ## RTL freeze
 
@@ -135,6 +144,14 @@ Closed:
   the top counts both copies (58.96 mW)
 
 Open, with the figure of each:
+
+* release 1.2: the clean `make signoff` with spares, decap, antenna figures
+  and the metal-only revision B has not run; run s1 is a development run
+* the strict antenna deck on s1: 4 gates over the limit of 200 (222.0 the
+  highest), three of them lane input gates near the lanes' pin edges, now
+  that the lanes' inputs carry no diode each; the installed antenna checker
+  ignores the partial metal and the layers of the lane's LEF figures
+  (signoff/pending, review row C9)
 
 * the result port's registers stay in the spine: placing them beside the
   pins failed in four runs (runs/r8/r8.rst) and needs a register slice at
