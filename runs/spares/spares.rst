@@ -255,10 +255,10 @@ Other checks
 
 On s1's sign-off results (runs/spares/own_checks.txt): flat timing across
 the lanes passes (func slow setup +0.156 ns, against +0.177 ns with the
-lane's timing views, and hold +0.021 ns at the fast corner), the summed static drop is 0.298% on VDD and 0.212% on VSS (IR SUM
-PASS), and the scan flush passes at both levels. The top's and revision
-B's `--release` runs give SIGNOFF PASS
-(runs/spares/rpe_top_release_summary.txt,
+lane's timing views, and hold +0.021 ns at the fast corner), the summed
+static drop is 0.298% on VDD and 0.212% on VSS (IR SUM PASS), and the scan
+flush passes at both levels. The top's and revision B's `--release` runs
+give SIGNOFF PASS (runs/spares/rpe_top_release_summary.txt,
 rpe_top_revb_release_summary.txt).
 
 Hand-off
