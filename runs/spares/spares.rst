@@ -214,8 +214,11 @@ starts its own. The second try ended with 0 cells added, moved
 or removed (scripts/eco_disturbance.py PASS), setup slack of 4.50 to 4.80 ns
 and hold slack of 0.36 to 0.45 ns on the new paths with extracted routes,
 and every base layer equal to base-spares2's (BASE LAYERS PASS; Metal1
-differs in 50 polygons). base-spares2 and its revision B have had no
-sign-off run.
+differs in 50 polygons). A partial sign-off of that revision B against base-spares2
+(`--only frozen,equiv,parasitics,slack,antenna,electrical`) gives 6 checks
+passed, SIGNOFF PARTIAL: the four connected spare diodes are within the
+frozen table's exceptions, and equiv, slack, antenna and electrical pass.
+base-spares2 itself and the other checks of its revision B have not run.
 
 Base layers
 -----------
@@ -277,4 +280,4 @@ Not run
   clock report and the utilization check
 * the strict antenna deck on revision B's GDS (the own check reads revision
   A's)
-* sign-off of base-spares2 and its revision B
+* the whole sign-off of base-spares2 and of its revision B

@@ -47,8 +47,10 @@ with them:
 * open: the strict antenna deck finds 4 gates over 200 where the lanes'
   inputs no longer carry a diode each (signoff/pending); the site clusters
   of s1 lay about 180 um from the registers that revision B drives; the
-  corrected stage (base-spares2) puts them 7 to 48 um away, but that
-  database has had no sign-off; the clean `make signoff` of release 1.2 has
+  corrected stage (base-spares2) puts them 7 to 48 um away, and a partial
+  sign-off of its revision B passes frozen, equiv, slack (setup +0.182 ns,
+  hold +0.021 ns), antenna and electrical, but neither database has had a
+  whole sign-off; the clean `make signoff` of release 1.2 has
   not run
 
 ## RTL freeze
