@@ -120,7 +120,9 @@ CALIBRATE_DIR = build/antenna_calibrate/$(CALIBRATE_VARIANT)
 antenna-calibrate:
 	mkdir -p $(CALIBRATE_DIR)
 	$(FLOW_TOP) FLOW_VARIANT=$(CALIBRATE_VARIANT) run RUN_SCRIPT=flow/scripts/antenna_reading.tcl \
-	  RUN_LOG_NAME_STEM=antenna_reading READING_STAGE=6_final READING_CSV=$(abspath $(CALIBRATE_DIR))/reading.csv
+	  RUN_LOG_NAME_STEM=antenna_reading READING_STAGE=6_final READING_CSV=$(abspath $(CALIBRATE_DIR))/reading.csv \
+	  GATE_READING_CSV=$(abspath $(CALIBRATE_DIR))/gates.csv ANTENNA_TRIGGER=$(ANTENNA_TRIGGER) \
+	  ANTENNA_BLOCK_TRIGGER=$(ANTENNA_BLOCK_TRIGGER) GATE_ANTENNA_LENGTH=$(GATE_ANTENNA_LENGTH)
 	bash scripts/antenna_calibrate.sh build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(CALIBRATE_VARIANT)/6_final.gds \
 	  rpe_top $(CALIBRATE_DIR)/reading.csv $(CALIBRATE_DIR) | tee $(CALIBRATE_DIR)/compare.txt
 

@@ -309,7 +309,7 @@ $(FLOW_STAMPS)/top-eco3.done: $(FLOW_STAMPS)/top-eco3.sum $(FLOW_STAMPS)/top-eco
 	touch $@
 
 $(FLOW_STAMPS)/top-eco4.sum: FORCE
-	$(call flow_digest,flow/scripts/eco_antenna.tcl flow/scripts/sram_antenna.tcl,$(ANTENNA_TRIGGER))
+	$(call flow_digest,flow/scripts/eco_antenna.tcl flow/scripts/sram_antenna.tcl flow/scripts/gate_antenna.tcl flow/scripts/lef_antenna.tcl,$(ANTENNA_TRIGGER) $(ANTENNA_BLOCK_TRIGGER) $(GATE_ANTENNA_LENGTH))
 
 $(FLOW_STAMPS)/top-eco4.done: $(FLOW_STAMPS)/top-eco4.sum $(FLOW_STAMPS)/top-eco3.done
 	$(MAKE) --no-print-directory top-eco ECO_SOURCE=$(FLOW_VARIANT)-eco3 FLOW_VARIANT=$(FLOW_VARIANT)-eco4 \
@@ -341,6 +341,13 @@ ECO_SPEF ?= 1
 # limit is 200; the margin covers the ratio's rise when the round's routes
 # change)
 ANTENNA_TRIGGER ?= 180
+# A lane input pin's trigger leaves room for the lane's own Metal1 and
+# Metal2 below the pin, which its LEF does not give (gate_antenna.tcl), and
+# gates are read on nets with at least GATE_ANTENNA_LENGTH um of wire (a
+# ratio of 120 at the smallest gate, 0.0975 um2, needs 29 um of wire 0.4
+# um wide, twice the default width)
+ANTENNA_BLOCK_TRIGGER ?= 120
+GATE_ANTENNA_LENGTH ?= 25
 .PHONY: top-eco
 top-eco:
 	if [ "$(ECO_SPEF)" = 1 ]; then \
@@ -350,7 +357,8 @@ top-eco:
 	cp $(ECO_FROM)/6_final.sdc $(TOP_RESULTS)/6_eco_in.sdc
 	cp $(ECO_FROM)/1_2_yosys.v $(ECO_FROM)/1_2_yosys.sdc $(ECO_FROM)/1_synth.sdc $(TOP_RESULTS)/
 	$(FLOW_TOP) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics ANTENNA_TRIGGER=$(ANTENNA_TRIGGER)
+	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_RUN))/parasitics ANTENNA_TRIGGER=$(ANTENNA_TRIGGER) \
+	  ANTENNA_BLOCK_TRIGGER=$(ANTENNA_BLOCK_TRIGGER) GATE_ANTENNA_LENGTH=$(GATE_ANTENNA_LENGTH)
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 	$(FLOW_TOP) do-6_report do-gds
 

@@ -1,4 +1,5 @@
-# Antenna ECO on the routed top: diodes at SRAM inputs
+# Antenna ECO on the routed top: diodes at SRAM inputs, lane inputs and
+# standard-cell gates
 #
 # The strict antenna deck flagged four SRAM input gates at ratios of 202.5
 # to 209.8 on Metal2 after the electrical round, on nets whose drivers join
@@ -10,18 +11,30 @@
 # router joins it to the pin's Metal2. It then routes the touched nets,
 # reads the ratios again, and gives a second diode to any pin still over
 # the trigger. Only the diodes move; unchanged cells are locked.
+#
+# The same round reads every other gate on a long net (gate_antenna.tcl):
+# the lanes' input pins from the lane LEF's figures by layer, at
+# ANTENNA_BLOCK_TRIGGER, and the top's standard-cell inputs at
+# ANTENNA_TRIGGER. On run s1, where only SRAM inputs were read, the strict
+# deck found three lane input gates and one standard-cell gate over 200.
+# A lane pin gets its diode just outside the lane edge beside the pin, a
+# standard cell beside the cell.
 
 set trigger $::env(ANTENNA_TRIGGER)
+set block_trigger $::env(ANTENNA_BLOCK_TRIGGER)
+set min_length $::env(GATE_ANTENNA_LENGTH)
 set limit 200.0
 set rounds 2
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 source flow/scripts/sram_antenna.tcl
+source flow/scripts/gate_antenna.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set figures [sram_antenna_lef $::env(ADDITIONAL_LEFS)]
 puts "ECO: antenna figures of [dict size $figures] macro pins"
+set gate_figures [lef_antenna_masters $::env(RESULTS_DIR)/eco_antenna.masters]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set gap [expr {2 * $dbu}]
 
@@ -44,7 +57,15 @@ proc antenna_misses {label} {
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] $ratio $area $gate]
   }
   puts "ECO: $label: [llength $pins] SRAM inputs read, [llength $misses] unprotected at $::trigger or more, $over_limit of them at $::limit or more"
-  return $misses
+  set gates [gate_antenna_misses $::gate_figures $::trigger $::block_trigger $::min_length \
+    $::env(SRAM_MASTER) $::env(REPORTS_DIR)/eco_antenna_gates_$label.csv]
+  foreach entry $gates {
+    lassign $entry iterm net ratio
+    puts [format "ECO: %s/%s (%s) summed ratio %.1f" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName] $ratio]
+  }
+  puts "ECO: $label: [llength $gates] other gates at their trigger or more"
+  return [concat $misses $gates]
 }
 
 set misses [antenna_misses before]
@@ -72,19 +93,34 @@ for {set round 1} {$round <= $rounds && [llength $misses] > 0} {incr round} {
   remove_fillers
   global_route -start_incremental
 
-  # A diode just outside the SRAM edge that carries the pin, on the pin's net
+  # A diode on the pin's net: just outside the SRAM or lane edge that
+  # carries the pin, or beside a standard cell
   set touched [dict create]
   foreach entry $misses {
     lassign $entry iterm net
-    set outline [[$iterm getInst] getBBox]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set outline [$inst getBBox]
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    if {[$pin yMax] >= [$outline yMax] - $gap} {
-      set y [expr {[$outline yMax] + $gap}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$master getName] eq $::env(SRAM_MASTER)} {
+      if {[$pin yMax] >= [$outline yMax] - $gap} {
+        set y [expr {[$outline yMax] + $gap}]
+      } else {
+        set y [expr {[$outline yMin] - $gap - [$diode_master getHeight]}]
+      }
+    } elseif {[$master isBlock]} {
+      if {[$pin xMax] >= [$outline xMax] - $gap} {
+        set x [expr {[$outline xMax] + $gap}]
+      } else {
+        set x [expr {[$outline xMin] - $gap - [$diode_master getWidth]}]
+      }
     } else {
-      set y [expr {[$outline yMin] - $gap - [$diode_master getHeight]}]
+      set x [$outline xMax]
+      set y [$outline yMin]
     }
-    set diode [odb::dbInst_create $block $diode_master eco_sram_diode_$diodes]
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$diodes]
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
@@ -141,9 +177,9 @@ for {set round 1} {$round <= $rounds && [llength $misses] > 0} {incr round} {
 global_connect
 check_placement -verbose
 if {[llength $misses] > 0} {
-  puts "ECO: [llength $misses] SRAM inputs still unprotected at $trigger or more after $rounds rounds"
+  puts "ECO: [llength $misses] gates still at their trigger or more after $rounds rounds"
 }
-puts "ECO: $diodes diodes at SRAM inputs"
+puts "ECO: $diodes antenna diodes"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
