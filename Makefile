@@ -60,16 +60,19 @@ floorplan-check: lane-place top-floorplan
 # Whole sign-off of both levels from a clean checkout, then the project's
 # own checks. It takes hours and runs outside CI. Independent parts run side
 # by side in three phases, each flow session on its own pinned thread count:
-# the lane's sign-off and the reset simulation beside the top's layout; the
-# top's and revision B's sign-off beside the strict antenna deck and the
-# checks that read only the layouts; then the checks that read sign-off's
-# reports, and the hand-off. A phase goes on past a failed part (-k) and the
-# target fails at the end if any part failed.
-LAYOUT_CHECKS = antenna-strict scan-flush utilization clock-report
+# the lane's sign-off, the reset simulation and revision B's synthesis
+# beside the top's layout, and revision B's ECO right after it; the top's
+# and revision B's sign-off beside the strict antenna deck, the base-layer
+# comparison and the other checks that read only the layouts; then the
+# checks that read sign-off's reports, and the hand-off. A phase goes on
+# past a failed part (-k) and the target fails at the end if any part
+# failed. (Release 1.1 ran revision B's ECO only after the top's layout
+# phase had ended, and its DRC then ended that much after the top's.)
+LAYOUT_CHECKS = antenna-strict scan-flush utilization clock-report base-layers
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j3 signoff-lane top-signed xcheck || status=1; \
-	$(MAKE) --no-print-directory -k -j6 signoff-top signoff-top-revb $(LAYOUT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-lane revb-layout xcheck || status=1; \
+	$(MAKE) --no-print-directory -k -j7 signoff-top signoff-top-revb-run $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k -j3 $(filter-out xcheck $(LAYOUT_CHECKS),$(OWN_CHECKS)) handoff || status=1; \
 	exit $$status
 
@@ -82,10 +85,16 @@ signoff-top: top-signed
 # Revision B: the ECO on revision A's signed database, its disturbance and
 # its own sign-off against the resynthesized patched RTL
 REVB_SIGNED = $(TOP_SIGNED)-revb
-signoff-top-revb: top-signed revb-synth
+.PHONY: revb-layout signoff-top-revb-run
+revb-layout: top-signed revb-synth
 	$(MAKE) --no-print-directory revb-eco REVA_VARIANT=$(TOP_SIGNED) FLOW_VARIANT=$(REVB_SIGNED) LANE_VIEWS=$(LANE_VIEWS)
 	$(MAKE) --no-print-directory revb-disturbance REVA_VARIANT=$(TOP_SIGNED) FLOW_VARIANT=$(REVB_SIGNED)
+
+signoff-top-revb-run:
 	signoff run signoff/rpe_top_revb.toml -D variant=$(REVB_SIGNED) -D reva=$(TOP_SIGNED)
+
+signoff-top-revb: revb-layout
+	$(MAKE) --no-print-directory signoff-top-revb-run
 
 OWN_CHECKS = xcheck scan-flush flat-timing ir-sum utilization clock-report antenna-strict base-layers
 own-checks: $(OWN_CHECKS)
