@@ -356,11 +356,15 @@ records that show it.
        (Metal3 ratio up to 222.0). The installed checker takes a block
        pin's largest gate entry on every layer and reads no partial metal.
      - moderate
-     - Open. The top needs its own reading of the nets that cross the
-       lane's edge (the lane's partial metal from its LEF plus the top's
-       wires), as the antenna round does for SRAM inputs, or diodes at the
-       lane inputs whose nets read near the limit.
-     - scripts/antenna_strict.sh (signoff/pending); runs/spares/spares.rst
+     - Fixed in the flow. The antenna round reads every gate on a net of
+       25 um or more by level (gate_antenna.tcl): lane pins with the lane
+       LEF's gate, diffusion and partial metal for each level, from 120
+       (the lane's own metal below the pin is not in the LEF), and
+       standard-cell gates from 180, and puts a diode beside each. On s1's
+       base-eco3 it added 51 diodes and the strict deck passed (0
+       markers); the clean make signoff of release 1.2 runs it again.
+     - scripts/antenna_strict.sh; runs/antenna/antenna.rst (Gates across
+       the lanes' edge); runs/spares/spares.rst
 
 Spare cells, decap and metal-only review
 ----------------------------------------

@@ -288,12 +288,15 @@ The flow described here, with spares, decap, antenna figures in both LEFs
 once in development (the record "Spare cells, decap and a metal-only
 revision B"). What stays open:
 
-* The strict antenna deck finds four gates over the cumulative limit of 200
+* The strict antenna deck found four gates over the cumulative limit of 200
   on that run, three of them lane input gates just inside the lanes' pin
-  edges. The installed antenna checker ignores the partial metal and the
-  layers of a block pin's figures, so the top's repair under-protects the
-  nets that cross the lane's edge. If your checker reads both, it can judge
-  these nets from the delivered LEFs.
+  edges: the installed antenna checker ignores the partial metal and the
+  layers of a block pin's figures, so the top's repair under-protected the
+  nets that cross the lane's edge. The top's antenna round now reads these
+  nets by layer with the lane's figures and puts diodes where needed (the
+  record "Antenna round", Gates across the lanes' edge); the deck passed
+  on the development database. If your checker reads partial metal and
+  layers, it can judge these nets from the delivered LEFs.
 * The clean ``make signoff`` of release 1.2 has not run, and no hand-off
   with antenna figures has been built from a signed-off database.
 * The result port's registers sit in the spine, 1.1 mm from the east pins;

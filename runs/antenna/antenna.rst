@@ -108,12 +108,60 @@ Of the six pins, four now reach their diode through Metal2 (reading 208.8,
 65.8, 65.7 and 21.7, protected) and two have less Metal2 in their piece after
 the new route (24.6 and 11.2, unprotected).
 
+Gates across the lanes' edge (release 1.2 development)
+------------------------------------------------------
+
+With antenna figures in the lane's LEF, the top no longer puts a diode at
+every lane input. On the development run s1 (runs/spares/spares.rst) the
+strict deck then found four gates over 200 in the top's GDS: three lane
+input gates just inside the pin edge (Metal3 ratio 222.0; two more whose
+sum passes 200 from Metal4) and one standard cell of the spine (Metal3
+187.9, over 200 from Metal4). The installed antenna checker takes a block
+pin's largest gate entry on every layer and reads no partial metal, and so
+passes them.
+
+flow/scripts/gate_antenna.tcl extends the round's reading to every gate on
+a net with 25 um of wire or more: for each level from Metal1 up it grows the
+gate's piece over the top's wires and the net's pins, adds the lane pin's
+gate, diffusion and partial metal from its LEF entry for that level, counts
+0 where the piece holds more than 0.16 um2 of diffusion, and sums the
+levels, as the deck does. Read on s1's top (base-spares) it gives the deck's
+gates: g_lane1.u_lane1/pose_sin[5] 220.9 on Metal3 (deck 222.0),
+u_lane0/pt_y[10] 211.5, _68421_/A1 188.0 on Metal3 and 198.7 in all (deck
+187.9 on Metal3, over 200 from Metal4: the cell's own Metal1 is not in the
+reading), and g_lane1.u_lane1/pose_cos[0] 161.0, where the deck puts a gate
+20 um inside the lane over 200: the lane's own Metal1 and Metal2 below the
+pin, which the LEF does not give, add about 40 there. Lane pins therefore
+get a diode from 120 (ANTENNA_BLOCK_TRIGGER), standard-cell gates from 180
+as SRAM inputs do. A lane pin's diode goes just outside the lane's edge
+beside the pin, a standard cell's beside the cell.
+
+The round on s1's base-eco3 (development variant base-eco4g, flow at
+e49e506; log excerpt in gates_s1_eco_log.txt, the reading before and after
+in gates_s1_before_top40.csv and gates_s1_round2_top10.csv):
+
+==========================================  ============  ==================
+Figure                                      Before        After two rounds
+==========================================  ============  ==================
+SRAM inputs at 180 or more                  9 (3 >= 200)  0
+Lane input pins at 120 or more              15            0
+Standard-cell gates at 180 or more          24            2 (193.9, 189.6)
+Diodes added                                -             51 (48 + 3)
+Strict deck (scripts/antenna_strict.sh)     4 gates (s1)  0 markers: ANTENNA PASS
+==========================================  ============  ==================
+
+The two gates left over 180 are input buffers at the west edge
+(input7334/A, input7359/A), 173 um from their ports along one Metal2 wire;
+the router joined both their diodes (and the flow's repair diode) through
+Metal3, so the reading stays at 193.9 and 189.6, under the limit. The
+strict deck ran on base-eco4g's GDS before the spare stage (16 minutes),
+which adds only tie nets and decap.
+
 What stays open
 ---------------
 
-* The reading covers SRAM inputs only. Standard-cell gates fed by long top
-  nets are judged only by the strict deck; the highest of them was 198.6 on
-  the base database, 0.7% under the limit.
-* The lane's inputs have no antenna figures in its abstract; each has a
-  diode beside it at the top (block_antennas.tcl), and sign-off notes them
-  as not checked.
+* The lane's own metal below a lane pin's layer is not in its LEF, so the
+  round keeps a margin of 80 on lane pins instead of reading it; a reading
+  from the lane's database would need the lane's routed wires at the top.
+* The round's diodes are placed beside the gate, but the router chooses the
+  layer that joins them: two edge inputs keep 193.9 and 189.6.

@@ -251,7 +251,10 @@ antenna checker reads a block pin's largest gate and diffusion entry on
 every layer and ignores ANTENNAPARTIALMETALAREA, so the lane's own metal on
 the pin's net is not counted at the top, and the top's repair passed them.
 The fourth is a standard cell of the top at 187.9 on Metal3 whose
-cumulative ratio passes 200 from Metal4. The miss stands in signoff/pending.
+cumulative ratio passes 200 from Metal4. The miss stood in signoff/pending;
+the antenna round now reads these gates with the lane's figures by layer
+and protects them, and the deck passes on s1's base-eco3 after it
+(runs/antenna/antenna.rst, Gates across the lanes' edge).
 
 Other checks
 ------------
