@@ -5,7 +5,7 @@ PYTHON ?= python3
 
 .PHONY: all test ci cases cases-check model-test lint signoff-function signoff-early \
         signoff-early-lane signoff-early-top floorplan-check clean signoff signoff-lane \
-        signoff-top own-checks xcheck scan-flush flat-timing ir-sum utilization outline antenna-strict antenna-calibrate \
+        signoff-top own-checks xcheck scan-flush flat-timing ir-sum utilization outline antenna-strict antenna-strict-revb antenna-calibrate \
         clock-report base-layers
 
 all: test
@@ -68,11 +68,11 @@ floorplan-check: lane-place top-floorplan
 # past a failed part (-k) and the target fails at the end if any part
 # failed. (Release 1.1 ran revision B's ECO only after the top's layout
 # phase had ended, and its DRC then ended that much after the top's.)
-LAYOUT_CHECKS = antenna-strict scan-flush utilization clock-report base-layers
+LAYOUT_CHECKS = antenna-strict antenna-strict-revb scan-flush utilization clock-report base-layers
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j3 signoff-lane revb-layout xcheck || status=1; \
-	$(MAKE) --no-print-directory -k -j7 signoff-top signoff-top-revb-run $(LAYOUT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k -j8 signoff-top signoff-top-revb-run $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k -j3 $(filter-out xcheck $(LAYOUT_CHECKS),$(OWN_CHECKS)) handoff || status=1; \
 	exit $$status
 
@@ -86,7 +86,11 @@ signoff-top: top-signed
 # its own sign-off against the resynthesized patched RTL
 REVB_SIGNED = $(TOP_SIGNED)-revb
 .PHONY: revb-layout signoff-top-revb-run
-revb-layout: top-signed revb-synth
+# Its synthesis reads the lane's views, so it starts once the top's layout,
+# which needs them too, has ended (beside it, it started before the lane's
+# views existed and stopped)
+revb-layout: top-signed
+	$(MAKE) --no-print-directory revb-synth
 	$(MAKE) --no-print-directory revb-eco REVA_VARIANT=$(TOP_SIGNED) FLOW_VARIANT=$(REVB_SIGNED) LANE_VIEWS=$(LANE_VIEWS)
 	$(MAKE) --no-print-directory revb-disturbance REVA_VARIANT=$(TOP_SIGNED) FLOW_VARIANT=$(REVB_SIGNED)
 
@@ -96,7 +100,7 @@ signoff-top-revb-run:
 signoff-top-revb: revb-layout
 	$(MAKE) --no-print-directory signoff-top-revb-run
 
-OWN_CHECKS = xcheck scan-flush flat-timing ir-sum utilization clock-report antenna-strict base-layers
+OWN_CHECKS = xcheck scan-flush flat-timing ir-sum utilization clock-report antenna-strict antenna-strict-revb base-layers
 own-checks: $(OWN_CHECKS)
 
 # Four-state simulation of the RTL after reset
@@ -119,6 +123,11 @@ ir-sum:
 # The kit's antenna deck on the top's GDS with no diode counted as protection
 antenna-strict: top-signed
 	bash scripts/antenna_strict.sh $(TOP_SIGNED_RESULTS)/6_final.gds rpe_top
+
+# The same deck on revision B, whose new nets take spare diodes only
+# (run make revb-layout or signoff-top-revb first)
+antenna-strict-revb:
+	bash scripts/antenna_strict.sh $(REVB_SIGNED_RESULTS)/6_final.gds rpe_top build/antenna_strict_revb
 
 # Calibration of the antenna round's reading against the strict deck with a
 # lower reporting floor, on a routed top: make antenna-calibrate

@@ -199,7 +199,7 @@ Other targets:
 | `make lane-final`, `make top-final` | a level through routing and GDS, every stage saved |
 | `make lane-abstract` | the lane's LEF and one Liberty view per corner, each in a session of its own |
 | `make signoff-lane`, `make signoff-top` | the whole sign-off run of one level |
-| `make own-checks` | four-state reset simulation, scan flush, flat timing, summed IR drop, utilization, clock report, strict antenna deck, base-layer comparison |
+| `make own-checks` | four-state reset simulation, scan flush, flat timing, summed IR drop, utilization, clock report, strict antenna deck on both revisions, base-layer comparison |
 | `make top-paths PATHS_STAGE=4_cts CORNER=slow` | worst paths of a stage at one corner |
 | `make lane-grt-record`, `make top-grt-record` | overflow by layer, pin access and a congestion map |
 | `make top-floorplan` | the top through floorplan and pin placement, as CI checks it |
