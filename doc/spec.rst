@@ -797,7 +797,7 @@ free room.
 Level       decap_8  decap_4  Capacitance, typical    Gate leakage, typical
 =========== ======== ======== ======================= ========================
 lane (each) 7,016    3,240    307 pF                  5.8 uA
-top         59,503   6,605    2,228 pF                42.5 uA
+top         59,497   6,604    2,228 pF                42.5 uA
 =========== ======== ======== ======================= ========================
 
 With both lanes the block holds 2,842 pF at the typical corner (2,707 pF

@@ -24,34 +24,29 @@ was empty at that commit. The picture shows the top of that run (base-eco4): the
 north band, the calibration and point buffer macro rows below them, and the
 spine between the two macro columns.
 
-**Release 1.2 is not built yet.** It adds spare cells and decap at both
-levels, antenna figures in the lane's and the hand-off LEFs, and a
-revision B made by metal and vias alone (the specification, Spare cells,
-Decap and Metal-only change). The development run s1 (runs/spares/spares.rst,
-the flow of 7ee44e8 run stage by stage as listed there) built both levels
-with them:
+**Release 1.2** is the clean `make signoff` run at 1eff581 recorded in
+runs/release-1.2/release.rst. It adds spare cells and decap at both
+levels, antenna figures in the lane's and the hand-off LEFs, the antenna
+round's reading of every gate across the lanes' edge, and a revision B
+made by metal and vias alone (the specification, Spare cells, Decap and
+Metal-only change). In that run:
 
-* the lane with 27 spare clusters and 10,256 decap: SIGNOFF PASS in its whole
-  run and under `--release`, setup +0.276 ns, hold +0.037 ns
-* the top with 50 clusters (900 cells, none of the earlier cells moved) and
-  66,108 decap, SIGNOFF PASS in its whole run and under `--release` (setup
-  +0.177 ns, hold +0.021 ns, 58.78 mW, DRC in 44 minutes and LVS clean)
-* revision B from six spare cells: 0 cells added, moved or removed, every
-  base layer equal to revision A's (BASE LAYERS PASS), and SIGNOFF PASS in
-  its whole run and under `--release` (32 checks: frozen with base_layers
-  kept, equiv against the patched RTL, cells_added and cells_moved 0, setup
-  +0.179 ns, hold +0.021 ns)
-* own checks on s1: flat timing across the lanes (FLAT PASS), summed static
-  drop 0.298% VDD and 0.212% VSS (IR SUM PASS), scan flush of both levels
-  (SCAN PASS); the strict antenna deck fails (below)
-* open: the strict antenna deck finds 4 gates over 200 where the lanes'
-  inputs no longer carry a diode each (signoff/pending); the site clusters
-  of s1 lay about 180 um from the registers that revision B drives; the
-  corrected stage (base-spares2) puts them 7 to 48 um away, and a partial
-  sign-off of its revision B passes frozen, equiv, slack (setup +0.182 ns,
-  hold +0.021 ns), antenna and electrical, but neither database has had a
-  whole sign-off; the clean `make signoff` of release 1.2 has
-  not run
+* the lane (27 spare clusters, 10,256 decap, 307 pF) and the top (50
+  clusters, 66,101 decap, 2,228 pF, no earlier cell moved) give SIGNOFF
+  PASS in their whole runs and under `--release`: lane setup +0.276 ns,
+  hold +0.037 ns; top setup +0.185 ns, hold +0.019 ns, 58.78 mW
+* revision B from spares alone: 0 cells added, moved or removed, BASE
+  LAYERS PASS, SIGNOFF PASS in its whole run and under `--release` (setup
+  +0.185 ns, hold +0.013 ns), but only when run again: inside `make
+  signoff` its sign-off was stopped by the out-of-memory killer while two
+  `--release` runs ran beside it, so the invocation exited with an error
+  (the record says what was repeated)
+* every own check passes: strict antenna deck on both revisions (0
+  markers), base layers, flat timing, summed IR drop (0.298% / 0.212%),
+  scan flush, clock report, utilization, reset simulation; the hand-off of
+  both revisions carries the antenna figures
+
+The figures of release 1.1 stay in runs/release/release.rst.
 
 ## RTL freeze
 
@@ -80,7 +75,8 @@ of both levels without synthesis buffers, and the ten SRAMs, over the core) at
 
 Figures come from the release 1.1 run (runs/release/release.rst: `make
 signoff`, sign-off runs of the lane, the top base-eco4 and revision B
-base-eco4-revb, at a1e3744), unless the row names another run.
+base-eco4-revb, at a1e3744), unless the row names another run; the rows
+of release 1.2 come from runs/release-1.2/release.rst (1eff581).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -104,10 +100,11 @@ base-eco4-revb, at a1e3744), unless the row names another run.
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 93.3% and 95%, top 96.7% and 95% | release |
 | Strict antenna deck | ratio 200 | 0 markers (ANTENNA PASS); the highest gate below the limit was a standard cell's at 198.6 before the ECO rounds | release, runs/antenna/antenna.rst |
 | Spare cells | about 1% of a level's cells, enough for revision B | lane 324 logic spares in 27 clusters (1.1%), top 600 in 50 (1.1%); no earlier cell moved | s1, runs/spares/spares.rst |
-| Decap | in the fill where space allows, DRC and LVS clean | lane 10,256 cells (307 pF typical), top 66,108 (2,228 pF); lane DRC and LVS pass, top DRC and LVS pass | s1 |
-| Revision B by metal only | 0 cells added or moved, base layers unchanged | 0 added, 0 moved, 0 removed; BASE LAYERS PASS (Metal1 differs at 42 Via1 landings) | s1, base-spares-revb |
+| Decap | in the fill where space allows, DRC and LVS clean | lane 10,256 cells (307 pF typical), top 66,101 (2,228 pF); DRC and LVS pass at both levels | release 1.2 |
+| Revision B by metal only | 0 cells added or moved, base layers unchanged | 0 added, 0 moved, 0 removed; BASE LAYERS PASS | release 1.2, base-spares-revb |
 | Antenna figures in the LEFs | gate and diffusion areas by layer | lane LEF: 164 pins with gate area, 122 with diffusion area, partial metal by layer | s1 |
-| Strict antenna deck with lane figures | ratio 200 | 4 gates over 200 (222.0 highest), open | s1 |
+| Strict antenna deck with lane figures | ratio 200 | 0 markers on revision A and revision B (ANTENNA PASS); 4 gates over 200 on s1 before the round read lane pins | release 1.2, runs/antenna/antenna.rst |
+| Release 1.2 sign-off | SIGNOFF PASS at every level, whole and --release | lane and top pass in `make signoff`; revision B passes when run again (out-of-memory stop inside the invocation) | release 1.2, runs/release-1.2/release.rst |
 
 ## What is closed and what is open
 
@@ -147,24 +144,23 @@ Closed:
 
 Open, with the figure of each:
 
-* release 1.2: the clean `make signoff` with spares, decap, antenna figures
-  and the metal-only revision B has not run; run s1 is a development run
-* the strict antenna deck on s1: 4 gates over the limit of 200 (222.0 the
-  highest), three of them lane input gates near the lanes' pin edges, now
-  that the lanes' inputs carry no diode each; the installed antenna checker
-  ignores the partial metal and the layers of the lane's LEF figures
-  (signoff/pending, review row C9)
+* release 1.2: `make signoff` at 1eff581 did not exit 0, because revision
+  B's sign-off inside it was stopped by the out-of-memory killer; the
+  repeated run passes. A single invocation without side runs has not been
+  repeated since
+* release 1.2 has no layout picture and no revision B ECO record of its own
+  (runs/spares holds s1's)
 
 * the result port's registers stay in the spine: placing them beside the
   pins failed in four runs (runs/r8/r8.rst) and needs a register slice at
   the port, an RTL change; the port meets its budget by buffering
 * the mutant survivors (two at the top, three at the lane), each argued in
   runs/mutants.rst to change nothing at the ports
-* antenna margins that no check fails: the antenna round reads SRAM inputs
-  only, so standard-cell gates on long top nets are judged by the strict
-  deck alone (the highest at 198.6 on the database before the ECO rounds);
-  sign-off's antenna check cannot see nets that cross the lane's abstract,
-  so the strict deck stands in for it there
+* antenna margins that no check fails: the antenna round adds the lane's
+  own metal below a lane pin by a margin (trigger 120), not by reading it,
+  and two west-edge input buffers keep 193.9 and 189.6 because the router
+  joined their diodes on Metal3; sign-off's antenna check cannot see nets
+  that cross the lane's abstract, so the strict deck stands in for it there
 
 ## Using the repository
 
