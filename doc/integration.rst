@@ -297,8 +297,12 @@ revision B"). What stays open:
   record "Antenna round", Gates across the lanes' edge); the deck passed
   on the development database. If your checker reads partial metal and
   layers, it can judge these nets from the delivered LEFs.
-* The clean ``make signoff`` of release 1.2 has not run, and no hand-off
-  with antenna figures has been built from a signed-off database.
+* Release 1.2 (the record "Release 1.2: make signoff from a clean
+  checkout", at 1eff581) signs off the lane and the top and builds the
+  hand-off of both revisions with antenna figures; revision B's sign-off
+  inside that ``make signoff`` was stopped by the out-of-memory killer and
+  passed when run again on the same databases, so the invocation did not
+  exit 0.
 * The result port's registers sit in the spine, 1.1 mm from the east pins;
   the port meets its budget through buffers, without a register slice.
 * Two mutants at the top and three at the lane survive the testbench. Each
