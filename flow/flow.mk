@@ -415,6 +415,18 @@ revb-eco-record:
 	  ECO_IMAGE_WINDOW="$$(cat $(GRT_RECORD_DIR)/rpe_top_revb_site_after.png.window)"
 	bash scripts/eco_record.sh $(TOP_LOGS)/6_eco_revb.log $(GRT_RECORD_DIR)/rpe_top_revb_eco
 
+# Record of a finished make signoff: pictures of the signed lane and top, and
+# revision B's ECO record, read from the signed databases with no flow stage
+# run again: make release-record GRT_RECORD_DIR=DIR
+.PHONY: release-record
+release-record:
+	@mkdir -p $(GRT_RECORD_DIR)
+	$(FLOW_LANE) FLOW_VARIANT=$(LANE_SIGNED) run RUN_SCRIPT=flow/scripts/image.tcl RUN_LOG_NAME_STEM=6_image \
+	  IMAGE_STAGE=6_final PLACE_IMAGE=$(abspath $(GRT_RECORD_DIR))/rpe_lane_final.png
+	$(FLOW_TOP) FLOW_VARIANT=$(TOP_SIGNED) run RUN_SCRIPT=flow/scripts/image.tcl RUN_LOG_NAME_STEM=6_image \
+	  IMAGE_STAGE=6_final PLACE_IMAGE=$(abspath $(GRT_RECORD_DIR))/rpe_top_final.png
+	$(MAKE) --no-print-directory revb-eco-record REVA_VARIANT=$(TOP_SIGNED) FLOW_VARIANT=$(TOP_SIGNED)-revb
+
 # Hand-off of both revisions
 # Only files of the flow and of sign-off are read, so that a hand-off after
 # a finished sign-off runs nothing upstream again
