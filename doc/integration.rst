@@ -283,26 +283,27 @@ its fast-corner hold slack +0.025 ns. Release 1.1 has no spare cells and no
 decap, its revision B adds six cells to the base layers, and its LEFs carry
 no antenna figures.
 
-The flow described here, with spares, decap, antenna figures in both LEFs
-(rpe_top.lef and rpe_lane/rpe_lane.lef) and a metal-only revision B, was run
-once in development (the record "Spare cells, decap and a metal-only
-revision B"). What stays open:
+Release 1.2 (commit 9d02a1d, the clean ``make signoff`` run of the record
+"Release 1.2: make signoff from a clean checkout") is the flow described
+here, with spares, decap, antenna figures in both LEFs (rpe_top.lef and
+rpe_lane/rpe_lane.lef) and a metal-only revision B. That one invocation
+exited 0: the lane, revision A and revision B each pass their whole
+sign-off and the release bars, every own check passes, the strict antenna
+deck (0 markers) on both revisions and the base-layer comparison included,
+and the hand-off of both revisions was built. Revision A's slow-corner
+setup slack is +0.185 ns and its fast-corner hold slack +0.019 ns (revision
+B +0.013 ns). What stays open:
 
-* The strict antenna deck found four gates over the cumulative limit of 200
-  on that run, three of them lane input gates just inside the lanes' pin
-  edges: the installed antenna checker ignores the partial metal and the
-  layers of a block pin's figures, so the top's repair under-protected the
-  nets that cross the lane's edge. The top's antenna round now reads these
-  nets by layer with the lane's figures and puts diodes where needed (the
-  record "Antenna round", Gates across the lanes' edge); the deck passed
-  on the development database. If your checker reads partial metal and
-  layers, it can judge these nets from the delivered LEFs.
-* Release 1.2 (the record "Release 1.2: make signoff from a clean
-  checkout", at 1eff581) signs off the lane and the top and builds the
-  hand-off of both revisions with antenna figures; revision B's sign-off
-  inside that ``make signoff`` was stopped by the out-of-memory killer and
-  passed when run again on the same databases, so the invocation did not
-  exit 0.
+* Antenna margins that no check fails. The top's antenna round reads the
+  nets that cross the lanes' edge by layer with the lane's figures (the
+  record "Antenna round", Gates across the lanes' edge), but protects a
+  lane input pin by a margin (a trigger of 120 against the limit of 200),
+  not by a reading of the lane's own metal below the pin, which the lane's
+  LEF does not carry. Two west-edge input buffers read 193.9 and 189.6,
+  under the limit, because the router joined their diodes on Metal3. The
+  installed antenna checker ignores the partial metal and the layers of a
+  block pin's figures; if your checker reads them, it can judge these nets
+  from the delivered LEFs.
 * The result port's registers sit in the spine, 1.1 mm from the east pins;
   the port meets its budget through buffers, without a register slice.
 * Two mutants at the top and three at the lane survive the testbench. Each

@@ -45,4 +45,7 @@ s1-top-grt,2026-12-24,development tree (flow as committed at b631c43),rpe_top,ba
 s1-top,2026-12-24,development tree (flow as committed at 7ee44e8),rpe_top,base-spares routed after four ECO rounds with spares and decap (sign-off),0.177,0.000,0.021,0,0,898264,55140,spares/spares.rst
 rel12-lane,2026-12-24,1eff581,rpe_lane,base-spares routed with spares and decap (sign-off),0.276,0.000,0.037,0,0,4.055e+05,29735,release-1.2/release.rst
 rel12-top,2026-12-24,1eff581,rpe_top,base-spares routed after four ECO rounds with spares and decap (sign-off),0.185,0.000,0.019,0,0,8.985e+05,55183,release-1.2/release.rst
-rel12-revb,2026-12-24,1eff581,rpe_top,base-spares-revb metal-only ECO (sign-off run again),0.185,0.000,0.013,0,0,8.985e+05,55193,release-1.2/release.rst
+rel12-revb,2026-12-24,1eff581,rpe_top,base-spares-revb metal-only ECO (sign-off run again),0.185,0.000,0.013,0,0,8.985e+05,55183,release-1.2/release.rst
+rel12b-lane,2026-12-24,9d02a1d,rpe_lane,base-spares routed with spares and decap (sign-off; make signoff exited 0),0.276,0.000,0.037,0,0,4.055e+05,29735,release-1.2/release.rst
+rel12b-top,2026-12-24,9d02a1d,rpe_top,base-spares routed after four ECO rounds with spares and decap (sign-off; make signoff exited 0),0.185,0.000,0.019,0,0,8.985e+05,55183,release-1.2/release.rst
+rel12b-revb,2026-12-24,9d02a1d,rpe_top,base-spares-revb metal-only ECO (sign-off; make signoff exited 0),0.185,0.000,0.013,0,0,8.985e+05,55183,release-1.2/release.rst

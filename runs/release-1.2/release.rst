@@ -8,26 +8,39 @@ across the lanes' edge, and a revision B made by metal and vias alone.
 How the run was made
 --------------------
 
-A clean clone at 1eff581, with build/ a link to an empty folder under
-/var/cache, ran `make signoff` once (08:17 to 11:43 UTC, 12,360 s). It built
-the lane, its spares and decap and its three timing views, the top from
-synthesis through four ECO rounds (base, base-eco1 to base-eco4) and its
-spare stage (base-spares), revision B's synthesis and ECO
-(base-spares-revb), the three sign-offs, the own checks and the hand-off.
+A clean clone at 9d02a1d, with build/ a link to an empty folder under
+/var/cache, ran `make signoff` once (14:36:50 to 18:10:27 UTC on
+2026-12-24, 12,817 s), and it exited 0. It built the lane, its spares and
+decap and its three timing views, the top from synthesis through four ECO
+rounds (base, base-eco1 to base-eco4) and its spare stage (base-spares),
+revision B's synthesis and ECO (base-spares-revb), the three sign-offs, the
+own checks and the hand-off of both revisions. Nothing else ran on the
+machine during its second phase (the two whole sign-offs of the top and
+revision B, the two strict antenna decks and the layout checks side by
+side); used memory peaked at 42.4 of 47 GB there.
 
 `signoff run --release` ran on each configuration with a folder of its own
-(--out build/signoff-release/NAME): the lane's after the lane's sign-off,
-the top's and revision B's beside the second phase. Revision B's release
-run and its whole sign-off inside `make signoff` were both stopped by the
-kernel's out-of-memory killer (47 GB machine, two whole and two release
-sign-offs and two strict antenna decks at once), so `make signoff` exited
-with an error. Revision B's whole sign-off and its release run were run
-again, side by side and alone, on the same databases in the same tree
-(`signoff run signoff/rpe_top_revb.toml -D variant=base-spares-revb -D
-reva=base-spares`, with and without --release). The invocation itself did
-not exit 0; only its revision B sign-off was repeated. The hand-off of
-revision B was written from the extraction of the stopped run (its
-parasitics step had finished), before the repeat.
+(--out build/signoff-release/NAME): the lane's once the lane's sign-off had
+ended (366 s), the top's and revision B's side by side once both whole
+sign-offs had ended (both done by 18:22 UTC). The layout pictures and
+revision B's ECO record were then drawn from the signed databases by `make
+release-record GRT_RECORD_DIR=runs/release-1.2` (added at 8d572b8, a target
+with no prerequisites, so no flow stage ran again).
+
+An earlier attempt at 1eff581 (12,360 s) gave the same figures at every
+level, but exited with an error: revision B's whole sign-off inside it was
+stopped by the kernel's out-of-memory killer while two `--release` runs ran
+beside the second phase. The commits between 1eff581 and 9d02a1d change
+records and documents only. Every summary (run times aside) and the spare
+and ECO log of this run equal that attempt's line for line, and the own
+checks give the same verdicts and figures.
+
+own_checks.txt holds the verdict lines of the log, selected by
+`grep -E "^(XCHECK|SCAN|UTILIZATION|CLOCK REPORT|BASE LAYERS|ANTENNA|IR SUM|FLAT) (PASS|FAIL)|^SIGNOFF |^eco_disturbance|^antenna_strict|utilization [0-9]|^handoff:|^(VDD|VSS|rail) |^make.*(Error|Killed)|^EXIT"`
+without the early sign-offs of the ECO rounds (SIGNOFF PARTIAL, only their
+lock check runs) and the flow's own utilization lines, followed by the
+release runs' verdicts. eco_spares_log.txt holds the lines of the log that
+start with "Spares:" or "ECO:".
 
 Results
 -------
@@ -37,19 +50,21 @@ Configuration       Whole sign-off                --release
 ==================  ============================  =====================
 rpe_lane            SIGNOFF PASS, 29 checks       SIGNOFF PASS
 rpe_top             SIGNOFF PASS, 31 checks       SIGNOFF PASS
-rpe_top_revb        SIGNOFF PASS, 32 checks (run  SIGNOFF PASS (run
-                    again, see above)             again, see above)
+rpe_top_revb        SIGNOFF PASS, 32 checks       SIGNOFF PASS
 ==================  ============================  =====================
 
 Summaries: runs/release-1.2/NAME_summary.txt and NAME_release_summary.txt
 (scripts/signoff_summary.py).
+Cells are sign-off's placed cells, the lanes' contents not counted;
+eco_disturbance.py counts every instance but fill and gives 55,193 for
+both revisions.
 
 ====================  =========  =========  ========  ==========
 Level                 Setup      Hold       Power     Cells
 ====================  =========  =========  ========  ==========
 rpe_lane              +0.276 ns  +0.037 ns  9.90 mW   29,735
 rpe_top (base-spares) +0.185 ns  +0.019 ns  58.78 mW  55,183
-rpe_top_revb          +0.185 ns  +0.013 ns  58.78 mW  55,193
+rpe_top_revb          +0.185 ns  +0.013 ns  58.78 mW  55,183
 ====================  =========  =========  ========  ==========
 
 Spares and decap (eco_spares_log.txt):
@@ -73,9 +88,27 @@ UTILIZATION PASS (51.9%), CLOCK REPORT PASS, BASE LAYERS PASS, ANTENNA PASS
 (0.298% VDD, 0.212% VSS), FLAT PASS. The hand-off of both revisions was
 built with antenna figures in both LEFs.
 
+Pictures and ECO record
+-----------------------
+
+* rpe_top_final.png and rpe_lane_final.png: the routed top (base-spares)
+  and lane (base-spares) of this run
+* rpe_top_revb_eco.txt: revision B's ECO log (spares used and their
+  distance from the site, 6 logic spares 7.2 to 47.5 um and 3 diodes 15.2
+  to 25.4 um away), the incremental global route's congestion (0 overflow
+  on every layer in both of its rounds) and the detailed route's pin access
+  (no standard-cell or macro pin without an access point)
+* rpe_top_revb_site_before.png and rpe_top_revb_site_after.png: the cells
+  around the ECO site in revision A and revision B, drawn without wires;
+  the two files are equal byte for byte, since the ECO adds, moves and
+  removes no cell
+
 What was not done
 -----------------
 
-* No picture of this run's layout was made; runs/spares holds s1's.
-* revision B's ECO record (make revb-eco-record: the route's overflow and
-  pin access, pictures of the site) was not made for this run.
+* Lane input pins are protected by the antenna round's margin (trigger
+  120), not by a reading of the lane's own metal below each pin, which the
+  lane's LEF does not carry.
+* Two west-edge input buffers of the top read antenna ratios of 193.9 and
+  189.6 in the round's reading, under the limit of 200, because the router
+  joined their diodes on Metal3.

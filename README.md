@@ -9,7 +9,7 @@ every profile it reports the pose, the head wear and the gauge-face loss in
 eight 64-bit words. The block holds ten 256x64 SRAMs, and the lane (rpe_lane)
 is hardened once and placed twice inside the top (rpe_top).
 
-![routed top level](runs/release/rpe_top_final.png)
+![routed top level, release 1.2](runs/release-1.2/rpe_top_final.png)
 
 **Release 1.1** is the clean `make signoff` run recorded in
 runs/release/release.rst: layout from a clean checkout at 1bb2c65, every
@@ -20,31 +20,34 @@ that `make signoff` runs takes them as input. In that run the lane, the top
 and revision B each pass their whole sign-off and `signoff run --release`
 (SIGNOFF PASS at every level and revision, both modes, every corner), and
 every own check passes, the strict antenna deck included; signoff/pending
-was empty at that commit. The picture shows the top of that run (base-eco4): the lanes in the
-north band, the calibration and point buffer macro rows below them, and the
-spine between the two macro columns.
+was empty at that commit. Its picture is runs/release/rpe_top_final.png
+(base-eco4).
 
-**Release 1.2** is the clean `make signoff` run at 1eff581 recorded in
-runs/release-1.2/release.rst. It adds spare cells and decap at both
-levels, antenna figures in the lane's and the hand-off LEFs, the antenna
-round's reading of every gate across the lanes' edge, and a revision B
-made by metal and vias alone (the specification, Spare cells, Decap and
-Metal-only change). In that run:
+**Release 1.2** is the clean `make signoff` run at 9d02a1d recorded in
+runs/release-1.2/release.rst: one invocation from a clean checkout (12,817
+s) that exited 0. It adds spare cells and decap at both levels, antenna
+figures in the lane's and the hand-off LEFs, the antenna round's reading of
+every gate across the lanes' edge, and a revision B made by metal and vias
+alone (the specification, Spare cells, Decap and Metal-only change). In
+that run:
 
-* the lane (27 spare clusters, 10,256 decap, 307 pF) and the top (50
-  clusters, 66,101 decap, 2,228 pF, no earlier cell moved) give SIGNOFF
-  PASS in their whole runs and under `--release`: lane setup +0.276 ns,
-  hold +0.037 ns; top setup +0.185 ns, hold +0.019 ns, 58.78 mW
+* the lane (27 spare clusters, 10,256 decap, 307 pF), the top (50
+  clusters, 66,101 decap, 2,228 pF, no earlier cell moved) and revision B
+  give SIGNOFF PASS in their whole runs and under `signoff run --release`:
+  lane setup +0.276 ns, hold +0.037 ns; top setup +0.185 ns, hold +0.019
+  ns, 58.78 mW; revision B setup +0.185 ns, hold +0.013 ns
 * revision B from spares alone: 0 cells added, moved or removed, BASE
-  LAYERS PASS, SIGNOFF PASS in its whole run and under `--release` (setup
-  +0.185 ns, hold +0.013 ns), but only when run again: inside `make
-  signoff` its sign-off was stopped by the out-of-memory killer while two
-  `--release` runs ran beside it, so the invocation exited with an error
-  (the record says what was repeated)
+  LAYERS PASS
 * every own check passes: strict antenna deck on both revisions (0
   markers), base layers, flat timing, summed IR drop (0.298% / 0.212%),
   scan flush, clock report, utilization, reset simulation; the hand-off of
   both revisions carries the antenna figures
+
+The picture above shows the top of that run (base-spares): the lanes in
+the north band, the calibration and point buffer macro rows below them, and
+the spine between the two macro columns. The commits after 9d02a1d change
+records, documents and a record target (`make release-record`) only; no
+stage that `make signoff` runs takes them as input.
 
 The figures of release 1.1 stay in runs/release/release.rst.
 
@@ -73,38 +76,38 @@ of both levels without synthesis buffers, and the ten SRAMs, over the core) at
 
 ## Targets and results
 
-Figures come from the release 1.1 run (runs/release/release.rst: `make
-signoff`, sign-off runs of the lane, the top base-eco4 and revision B
-base-eco4-revb, at a1e3744), unless the row names another run; the rows
-of release 1.2 come from runs/release-1.2/release.rst (1eff581).
+Figures come from the release 1.2 run (runs/release-1.2/release.rst: `make
+signoff` at 9d02a1d, sign-off runs of the lane base-spares, the top
+base-spares and revision B base-spares-revb), unless the row names another
+run. Release 1.1's figures stay in runs/release/release.rst.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, lane | 7.0 ns, every mode and corner | setup +0.272 ns, hold +0.036 ns (sign-off) | release, rpe_lane |
-| Clock, top | 7.0 ns, every mode and corner | setup +0.048 ns, hold +0.025 ns, result port met (sign-off) | release, base-eco4 |
-| Clock, revision B | as revision A | setup +0.048 ns, hold +0.025 ns (sign-off) | release, base-eco4-revb |
-| Electrical, top and revision B | Liberty's limits | no pin over slew, capacitance or fanout | release |
-| Revision B disturbance | at most 100 cells added or moved | 6 added (4 gates, 2 antenna diodes), 0 moved | release, `make revb-disturbance` |
+| Clock, lane | 7.0 ns, every mode and corner | setup +0.276 ns, hold +0.037 ns (sign-off) | release 1.2, rpe_lane |
+| Clock, top | 7.0 ns, every mode and corner | setup +0.185 ns, hold +0.019 ns, result port met (sign-off) | release 1.2, base-spares |
+| Clock, revision B | as revision A | setup +0.185 ns, hold +0.013 ns (sign-off) | release 1.2, base-spares-revb |
+| Electrical, top and revision B | Liberty's limits | no pin over slew, capacitance or fanout | release 1.2 |
+| Revision B disturbance | at most 100 cells added or moved | 0 added, 0 moved, 0 removed (9 spares reconnected: 6 gates, 3 diodes) | release 1.2, `make revb-disturbance` |
 | Placed slack, lane | within about 5% of the period | setup WNS +0.467 ns at the slow corner | r3 placement, e3008f7 |
 | Placed slack, top | within about 5% of the period | setup WNS -0.700 ns at the slow corner with the measured wire values (+0.090 ns in p6 with the platform's) | r14, 1e0dae1 (the release's flow inputs are the same) |
-| Scan chains | eight at the top, no clock mixed | 8 chains shift through (SCAN PASS) | release |
-| Clock tree, top | fanout 8, leaves with two free sinks at the ECO site | skew 0.55 ns; clock slew 91 ps (sign-off); insertion 2.78 ns slow, mean register arrival (clock report) | release, base-eco4 |
-| Profile interval | at most 2,048 cycles | 1,794 cycles | release bench |
-| Result latency | at most 2,100 cycles | 1,816 cycles | release bench |
-| Cells, lane | 23,000 in the size table, 27,000 allowed | 23,841 logic cells (30,393 with synthesis buffers), 29,249 placed | release, rpe_lane |
-| Cells, top without lanes | 36,000 in the size table, 42,000 allowed | 37,214 logic cells (47,028 with synthesis buffers), 54,316 placed | release, base-eco4 |
+| Scan chains | eight at the top, no clock mixed | 8 chains shift through (SCAN PASS) | release 1.2 |
+| Clock tree, top | fanout 8, leaves with two free sinks at the ECO site | skew 0.525 ns; clock slew 131 ps (sign-off); insertion 2.80 ns slow, mean register arrival; 100 leaves near the site with two free sinks (clock report) | release 1.2, base-spares |
+| Profile interval | at most 2,048 cycles | 1,794 cycles | release 1.2 bench |
+| Result latency | at most 2,100 cycles | 1,816 cycles | release 1.2 bench |
+| Cells, lane | 23,000 in the size table, 27,000 allowed | 23,841 logic cells (30,393 with synthesis buffers), 29,735 placed with spares | release 1.2, rpe_lane |
+| Cells, top without lanes | 36,000 in the size table, 42,000 allowed | 37,214 logic cells (47,028 with synthesis buffers), 55,183 placed with spares | release 1.2, base-spares |
 | Utilization at RTL freeze | 52% | 51.9% | `make utilization` |
-| Static IR drop | 3% per rail (2% top, 1% lane) | lane 0.093%, top 0.272% (sign-off); summed per rail by scripts/ir_sum.py: IR SUM PASS | release |
-| Power | | lane 9.89 mW; top 58.96 mW with both lanes, on the workload at the typical corner | release |
-| Line and branch coverage | 90% | lane 100% and 98.0%, top 99.8% and 98.8% | release |
-| Mutants caught | 85% of 30, 70% of 20 in control | lane 93.3% and 95%, top 96.7% and 95% | release |
-| Strict antenna deck | ratio 200 | 0 markers (ANTENNA PASS); the highest gate below the limit was a standard cell's at 198.6 before the ECO rounds | release, runs/antenna/antenna.rst |
+| Static IR drop | 3% per rail (2% top, 1% lane) | lane 0.093%, top 0.205% (sign-off); summed per rail by scripts/ir_sum.py: 0.298% VDD, 0.212% VSS, IR SUM PASS | release 1.2 |
+| Power | | lane 9.90 mW; top 58.78 mW with both lanes (20.9 mW clock, 21.8 mW SRAMs), on the workload at the typical corner | release 1.2 |
+| Line and branch coverage | 90% | lane 100% and 98.0%, top 99.8% and 98.8% | release 1.2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 93.3% and 95%, top 96.7% and 95% | release 1.2 |
+| Strict antenna deck | ratio 200 | 0 markers (ANTENNA PASS); the highest gate below the limit was a standard cell's at 198.6 before the ECO rounds | release 1.1, runs/antenna/antenna.rst |
 | Spare cells | about 1% of a level's cells, enough for revision B | lane 324 logic spares in 27 clusters (1.1%), top 600 in 50 (1.1%); no earlier cell moved | s1, runs/spares/spares.rst |
 | Decap | in the fill where space allows, DRC and LVS clean | lane 10,256 cells (307 pF typical), top 66,101 (2,228 pF); DRC and LVS pass at both levels | release 1.2 |
 | Revision B by metal only | 0 cells added or moved, base layers unchanged | 0 added, 0 moved, 0 removed; BASE LAYERS PASS | release 1.2, base-spares-revb |
 | Antenna figures in the LEFs | gate and diffusion areas by layer | lane LEF: 164 pins with gate area, 122 with diffusion area, partial metal by layer | s1 |
 | Strict antenna deck with lane figures | ratio 200 | 0 markers on revision A and revision B (ANTENNA PASS); 4 gates over 200 on s1 before the round read lane pins | release 1.2, runs/antenna/antenna.rst |
-| Release 1.2 sign-off | SIGNOFF PASS at every level, whole and --release | lane and top pass in `make signoff`; revision B passes when run again (out-of-memory stop inside the invocation) | release 1.2, runs/release-1.2/release.rst |
+| Release 1.2 sign-off | SIGNOFF PASS at every level, whole and --release | lane, top and revision B pass inside one `make signoff` that exited 0, and under --release | release 1.2, runs/release-1.2/release.rst |
 
 ## What is closed and what is open
 
@@ -120,7 +123,11 @@ Closed:
 * the self-checking testbench: twelve runs at each level and for revision B,
   all passing, with coverage and mutants of both revisions in CI
 * the lane, the top and revision B: SIGNOFF PASS in their whole runs and
-  under `signoff run --release`, from `make signoff` (release 1.1)
+  under `signoff run --release`, from one `make signoff` that exited 0
+  (release 1.1, and release 1.2 at 9d02a1d)
+* spare cells and decap at both levels, revision B by metal and vias alone
+  (0 cells added or moved, BASE LAYERS PASS), antenna figures in the lane's
+  and the hand-off LEFs (release 1.2)
 * the top's electrical misses, by the electrical ECO round
   (flow/scripts/eco_electrical.tcl, runs/r14/r14.rst), and the lane output
   gates that the strict antenna deck flagged, by diodes in the same round
@@ -143,13 +150,6 @@ Closed:
   the top counts both copies (58.96 mW)
 
 Open, with the figure of each:
-
-* release 1.2: `make signoff` at 1eff581 did not exit 0, because revision
-  B's sign-off inside it was stopped by the out-of-memory killer; the
-  repeated run passes. A single invocation without side runs has not been
-  repeated since
-* release 1.2 has no layout picture and no revision B ECO record of its own
-  (runs/spares holds s1's)
 
 * the result port's registers stay in the spine: placing them beside the
   pins failed in four runs (runs/r8/r8.rst) and needs a register slice at
@@ -198,6 +198,7 @@ Other targets:
 | `make own-checks` | four-state reset simulation, scan flush, flat timing, summed IR drop, utilization, clock report, strict antenna deck on both revisions, base-layer comparison |
 | `make top-paths PATHS_STAGE=4_cts CORNER=slow` | worst paths of a stage at one corner |
 | `make lane-grt-record`, `make top-grt-record` | overflow by layer, pin access and a congestion map |
+| `make release-record GRT_RECORD_DIR=DIR` | after `make signoff`: pictures of the signed lane and top and revision B's ECO record (spares used, incremental route's overflow, pin access, site pictures), with no flow stage run again |
 | `make top-floorplan` | the top through floorplan and pin placement, as CI checks it |
 | `make top-eco-rounds` | two timing ECO rounds and an electrical round (flow/scripts/eco_electrical.tcl) on the routed top, each with sign-off's extraction of the round before, then the antenna round (flow/scripts/eco_antenna.tcl) |
 | `make lane-spares`, `make top-signed` | a level's spare cells and decap on its closed database (flow/scripts/spares.tcl), the database that sign-off judges |
