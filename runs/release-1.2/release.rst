@@ -27,6 +27,13 @@ revision B's ECO record were then drawn from the signed databases by `make
 release-record GRT_RECORD_DIR=runs/release-1.2` (added at 8d572b8, a target
 with no prerequisites, so no flow stage ran again).
 
+runs/signoff.csv, the figures that sign-off's record check compares, was
+then renewed from this build by `signoff run --only
+bench,size,placement,routing,power,slack,exceptions,record --record` on each
+configuration, each with its own --out (the lane's in a second clone of the
+same commit on the same build folder, so that the two runs did not write
+one file at once; its rows were taken into the file).
+
 An earlier attempt at 1eff581 (12,360 s) gave the same figures at every
 level, but exited with an error: revision B's whole sign-off inside it was
 stopped by the kernel's out-of-memory killer while two `--release` runs ran
