@@ -221,8 +221,14 @@ the lane's layout and the top's LEF and timing views stand for the whole
 block. You need them when you time or simulate the top from its netlist.
 The top's SPEF stops at the lane's pins, so the lane enters through its own
 timing views, and the lane's netlist completes the top's netlist for
-simulation and LVS. The lane's timing views were also written one corner
-per session and without port drivers.
+simulation and LVS. The RTL instantiates the kit cells sg13g2_dfrbpq_1 (MARK)
+and sg13g2_slgcp_1, and the netlists use the kit's cells throughout. The kit's
+Verilog models clock and reset their flops through nets that only their timing
+checks ($setuphold and $recrem) drive, so simulate with a simulator that
+drives these delayed nets (Icarus does), or replace sg13g2_dfrbpq_1 with a
+behavioural model of it. Verilator ignores $recrem, and under it MARK never
+resets or never sets and takes its clear a cycle early. The lane's timing
+views were also written one corner per session and without port drivers.
 
 Base layers and spares
 ----------------------

@@ -135,8 +135,9 @@ Header bits Content
 =========== ======================================================
 
 A reserved operation, an unknown register, a write to a read-only register and
-a table select above 4 are refused. Flits that arrive while ring_rst_n is low
-are dropped, and ring_out_valid is 0 during the reset.
+a table select above 4 are refused. Flits that arrive while ring_rst_n is low,
+or at the first two ring_clk edges after it rises, are dropped, and
+ring_out_valid is 0 during the reset.
 
 Table write
 ~~~~~~~~~~~
@@ -148,12 +149,14 @@ of the calibration grid is in bank ``2 * (j mod 2) + (i mod 2)`` at address
 ``16 * (j div 2) + (i div 2)``.
 
 A table write is refused while the table FIFO is full or closed, while the clk
-domain is in reset, while CTRL.enable is 1, or while the engine is not disabled
-and idle. The decision is made when the header arrives, from synchronized
-views of the clk domain. A write whose header arrives within about three ring
-cycles of a very short rst_n pulse can therefore be answered accepted and
-then discarded by the reset. An accepted word is written to its SRAM within
-64 clk cycles after the last data flit, while the engine stays disabled.
+domain is in reset, while CTRL.enable is 1 (also after a CTRL write that sets
+it and before the clk side has taken it), or while the synchronized idle flag
+of the clk side (STATUS engine_idle) is 0. The decision is made when the
+header arrives, from synchronized views of the clk domain. A write whose
+header arrives within about three ring cycles of a very short rst_n pulse can
+therefore be answered accepted and then discarded by the reset. An accepted
+word is written to its SRAM within 64 clk cycles after the last data flit,
+while the engine stays disabled.
 
 Registers
 ---------
@@ -194,7 +197,8 @@ Bit    STATUS field      Meaning
 Read-back
 ~~~~~~~~~
 
-A write to RB_SEL starts a read-back. It is refused while rb_pending is 1.
+A write to RB_SEL starts a read-back. It is refused while rb_pending or
+clk_reset is 1, and RB_SEL then stays unchanged.
 When accepted, rb_pending becomes 1 and rb_valid 0. Once the word has crossed,
 RB_DATA holds it, rb_pending becomes 0 and rb_valid 1. This takes at most 16
 ring_clk cycles, or about 8 more while the table FIFO reopens after a reset.
@@ -216,6 +220,8 @@ Source Word                                  Uses
        sticky bits clear after the copy
 5 to 7 refused                               none
 ====== ===================================== =====================================
+
+With LANES = 1, source 2 returns lane 0's table.
 
 A captured node word (source 3) is the word that the bank's last read
 returned, for a point or for a read-back of source 0, with all 64 bits in both
@@ -255,6 +261,10 @@ table write while rst_n is low                   refused, nothing changes
 table write and CTRL enable in the same period   the word is written first; enable waits until the
                                                  FIFO is empty
 read-back while another is pending               refused
+read-back while rst_n is low                     refused, nothing changes
+table read-back, then CTRL enable                the read-back is served; enable waits until it
+                                                 ends
+table write, then a read-back of the same word   the read-back returns the new word
 status clear and a new flag in the same cycle    the flag stays set
 res_ready low while the next profile finishes    the next words wait in the result unit; the
                                                  sequencer waits before it captures them

@@ -25,8 +25,10 @@ lane     rpe_lane  u_lane0, u_lane1   one registration lane with its design-prof
 ======== ========= ================== =================================================================
 
 The parameter LANES of rpe_top is 2. LANES = 1 builds a derivative in which
-lane 0 reads both point banks in turn. It takes 4,096 cycles per profile and
-misses the latency target, so it is not the design that is signed off.
+lane 0 reads both point banks in turn. It sustains one profile per 4,096
+cycles, and at that rate its results leave at most 4,096 cycles after a
+profile's last column, so it misses the latency target. It is not the design
+that is signed off.
 
 ========== ========= ========================== ==========
 Clock      Port      func                       shift
@@ -87,10 +89,12 @@ rms.
 * Robust weights are 1, 1/2, 1/4 or 0, applied as shifts.
 
 The reference model was run on 20 synthetic rail profiles of each kind with
-starting offsets up to 0.8 mm and 0.008 rad (``python3 tests/gen_cases.py
---accuracy 20``). The pose error was at most 0.0025 mm rms in ty and tz and
-3.0 x 2^-16 rad rms in theta, and the measured wear was within 0.012 mm of the
-injected depth.
+starting offsets up to 0.8 mm and 0.008 rad, with ITER 6, CONV 0 and ROBUST
+128 (``python3 tests/gen_cases.py --accuracy 20``). The pose error was at most
+0.0025 mm rms in ty and tz and 3.0 x 2^-16 rad rms in theta, and the measured wear was within 0.012 mm of the
+injected depth. The first pass takes only points within 4T of the design
+profile (1 mm at ROBUST 128), so larger offsets on a steeper gauge corner need
+a larger ROBUST.
 
 Stripe input
 ------------
@@ -111,7 +115,8 @@ u = 1023 ends the profile.
 * Extra columns (long profile). Columns that arrive after u = 1023 and before
   the next stripe_sop are dropped, and the next profile gets the flag LONG.
   Columns that arrive before the first stripe_sop after reset or after
-  enabling are dropped without a flag.
+  enabling are dropped without a flag. A disable drops a LONG that is
+  pending.
 * Disabled. While the engine is disabled, stripe_ready stays 1 and every
   column is dropped without a flag.
 * No free point buffer. A column with stripe_sop waits in the skid buffer until
@@ -430,6 +435,7 @@ Bits not listed are 0.
 Word   Bits       Content
 ====== ========== ============================================================
 0      63:48      sequence number, counting profiles registered since rst_n
+                  (0 for the first profile after rst_n)
 0      47:32      profile flags
 0      25:16      c_top
 0      3:0        iterations (0 to 6)
@@ -492,8 +498,9 @@ side through a request and acknowledge handshake, and the clk side keeps them as
 its shadow copies. The enable bit then acts as follows:
 
 * Disable acts at once. A profile that is not complete is discarded and its
-  point buffer freed. A complete profile is still registered and its words
-  sent. The engine is idle once it is disabled, the fit and calibration
+  point buffer freed. A profile is complete once its last column has left the
+  skid buffer, at most two cycles after that column is accepted. A complete
+  profile is still registered and its words sent. The engine is idle once it is disabled, the fit and calibration
   pipeline has drained, no profile is waiting and no registration runs. The
   result unit may still hold words.
 * Enable acts only while the table FIFO is empty and no read-back is in
@@ -503,9 +510,8 @@ its shadow copies. The enable bit then acts as follows:
 Tables are written only while the engine is disabled and idle. Each table word
 travels from the ring to clk through an asynchronous FIFO of four entries,
 which the clk side empties only while the engine is disabled and idle. A table
-write packet is refused while the FIFO is full or closed, while the clk side is
-in reset, or while the synchronized idle flag of the clk side is 0. A refused
-write changes nothing.
+write packet is refused in the cases that the interface description lists
+(Table write). A refused write changes nothing.
 
 The two domains are joined by a link handshake. The ring side raises a link
 request, and the clk side acknowledges it only when its read pointer and
@@ -556,7 +562,10 @@ ring_rst_n alone              The ring registers take their reset values and fli
                               that arrive during reset are dropped. The clk shadow
                               copies are not changed, so the engine keeps running
                               with its last settings until a control register is
-                              written. STATUS shows the engine's own enable.
+                              written. STATUS shows the engine's own enable. A
+                              control transfer that the reset meets is taken
+                              whole or lost, so write the control registers
+                              again after a ring reset.
 either reset                  The table FIFO is emptied and closed. Words not yet
                               written to an SRAM are discarded. It reopens once both
                               domains are out of reset. A pending read-back is
