@@ -53,9 +53,20 @@ signoff-early-lane: lane-place
 signoff-early-top: top-synth
 	signoff run signoff/rpe_top.toml --early build/flow/rpe_top/results/ihp-sg13g2/rpe_top/$(FLOW_VARIANT)/1_2_yosys.v
 
+# Floorplan and scan targets on the databases that CI places: the outline,
+# macros, pin sides, halos, layers and grid of both levels, a shift through
+# every chain of the lane placed and of the top stitched after its first
+# placement (two chains on clk in the lane; chains 0 to 6 on clk and 7 on
+# ring_clk at the top, each from its scan_in to its scan_out), and the
+# starting utilization from the synthesized netlists and the configured core
 floorplan-check: lane-place top-floorplan
 	CHECK_LEVEL=rpe_lane CHECK_ODB=$(LANE_RESULTS)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_LEVEL=rpe_top CHECK_ODB=$(TOP_RESULTS)/3_2_place_iop.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	$(PYTHON) scripts/scan_flush.py rpe_lane $(LANE_RESULTS)/3_place.odb --out build/floorplan_check/scan_rpe_lane
+	$(PYTHON) scripts/scan_flush.py rpe_top $(TOP_RESULTS)/3_2_place_iop.odb --lane $(LANE_RESULTS)/3_place.odb \
+	  --out build/floorplan_check/scan_rpe_top
+	$(PYTHON) scripts/utilization.py --variant $(FLOW_VARIANT) \
+	  --top-odb $(TOP_RESULTS)/3_2_place_iop.odb --lane-odb $(LANE_RESULTS)/3_place.odb
 
 # Whole sign-off of both levels from a clean checkout, then the project's
 # own checks. It takes hours and runs outside CI. Independent parts run side

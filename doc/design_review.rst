@@ -329,11 +329,18 @@ records that show it.
        ANTENNA PASS, in the release 1.1 run (runs/antenna/antenna.rst); the
        reading agrees with the deck within 2.5 on 24 SRAM gates
    * - C7
-     - CI held only the lane's floorplan.
+     - CI held only the lane's floorplan, and neither the scan chains nor
+       the starting utilization.
      - minor
-     - CI runs the top through floorplan and pin placement and holds it to
-       scripts/check_floorplan.tcl (orientations, pin sides, halos, layers,
-       grid).
+     - CI runs the top through floorplan, its first placement, the scan
+       stitch and pin placement. It holds both levels to
+       scripts/check_floorplan.tcl (outline, orientations, pin sides,
+       halos, layers, grid), shifts through every chain of the placed lane
+       and of the stitched top with scripts/scan_flush.py (two chains on clk
+       in the lane; chains 0 to 6 on clk and 7 on ring_clk at the top, each
+       joined from its scan_in to its scan_out, every scan flop on one), and
+       holds the starting utilization to 52% within one point with
+       scripts/utilization.py.
      - CI step floorplan-check
    * - C8
      - Electrical after the timing rounds (r14-eco2): 13 pins over their

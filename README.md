@@ -174,9 +174,14 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's unit tests, checks that the committed test cases match
 their generator, runs the four-state reset simulation, runs lock, design,
-bench, mutants and coverage at both levels, places the lane and checks its
-floorplan, synthesizes the top, and runs the early constraint checks of both
-levels. It ends with a line `N passed, N failed`. Items that are known to fail
+bench, mutants and coverage at both levels, places the lane, takes the top
+through floorplan, first placement, scan stitch and pin placement, and runs
+the early constraint checks of both levels. On those databases it checks
+both levels' outline, macro orientations, pin sides, halos, routing layers
+and grid (scripts/check_floorplan.tcl), shifts through every scan chain
+(scripts/scan_flush.py: two chains in the lane, eight at the top with
+chains 0 to 6 on clk and 7 on ring_clk, each joined to its ports), and holds
+the starting utilization to 52% within one point (scripts/utilization.py). It ends with a line `N passed, N failed`. Items that are known to fail
 stand in signoff/pending, so `signoff` reports them as open rather than failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
