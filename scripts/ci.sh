@@ -22,7 +22,7 @@ step() {
     echo "--- $name FAILED in $(( $(date +%s) - start )) s; last lines of build/ci/$name.log:"
     tail -n 25 "build/ci/$name.log"
   fi
-  grep -E "^(SIGNOFF|PASS|FAIL|OPEN) |figures:|passed|failed" "build/ci/$name.log" | tail -n 12
+  grep -E "^(SIGNOFF|PASS|FAIL|OPEN|SCAN|UTILIZATION) |figures:|passed|failed" "build/ci/$name.log" | tail -n 12
 }
 
 # Model and cases
