@@ -340,7 +340,8 @@ records that show it.
        in the lane; chains 0 to 6 on clk and 7 on ring_clk at the top, each
        joined from its scan_in to its scan_out, every scan flop on one), and
        holds the starting utilization to 52% within one point with
-       scripts/utilization.py.
+       scripts/utilization.py. Chain lengths are reported, not held: no
+       target sets them.
      - CI step floorplan-check
    * - C8
      - Electrical after the timing rounds (r14-eco2): 13 pins over their
